@@ -14,6 +14,7 @@
     "rtl/header_check.sv",
     "rtl/ingress_buffer.sv",
     "rtl/ingress_entries.sv",
+    "rtl/next_cell_lookup.sv",
     "rtl/link_registers.sv",
     "rtl/mirror_queue.sv",
     "rtl/occ.sv",

@@ -242,3 +242,25 @@ each counterexample they give becomes a case of the bench run
        receive pins take a beat after ``link_rst_n`` falls.
      - bench runs ``reset_core``, ``reset_link``; run record *Placement
        with one core reset register per unit*
+   * - O
+     - The lookup of an entry's second and third cells in the 256-entry
+       next-cell table follows a five-level buffer tree that spreads the
+       cell number to the table's 2,048 flops, and misses its cycle by
+       350 ps at placement.
+     - high
+     - Each lookup takes two cycles. Four registered copies of the low
+       bits pick a cell in each group of sixteen, and the high bits pick
+       the group a cycle later. The third cell is written four cycles
+       after the load, still two cycles before the entry's first offer
+       can be accepted.
+     - every bench run; run record *Placement with two-cycle next-cell
+       lookups*
+   * - P
+     - The bridge-window compares of the receive parser start after the
+       format bit has chosen between the 3-dword and 4-dword address
+       layouts, and miss the ``link_clk`` cycle by 104 ps at placement.
+     - medium
+     - Both layouts are compared with every window at once, and the format
+       bit selects only the results.
+     - bench runs ``workload``, ``neighbour_reset``; run record *Placement
+       with two-cycle next-cell lookups*

@@ -87,41 +87,60 @@ module ingress_entries #(
 
   logic [17:0] records [128];
   logic [17:0] record;
-  logic [7:0]  cells [256];
+  logic        lookup_valid;
+  logic [ENTRY_BITS-1:0] lookup_entry;
   logic        second_valid;
   logic [ENTRY_BITS-1:0] second_entry;
-  logic [7:0]  second_first;
   logic [7:0]  second_cell;
+  logic        third_lookup_valid;
+  logic [ENTRY_BITS-1:0] third_lookup_entry;
   logic        third_valid;
   logic [ENTRY_BITS-1:0] third_entry;
-  logic [7:0]  third_second;
+  logic [7:0]  third_cell;
 
   for (genvar h = 0; h < 128; h++) begin : g_record
     assign records[h] = release_fields[18*h +: 18];
   end
 
-  for (genvar c = 0; c < 256; c++) begin : g_cell
-    assign cells[c] = next_cells[8*c +: 8];
-  end
-
-  // fields from the release record, second and third cells in the next two cycles
+  // fields from the release record
   assign record = records[load_hdr];
 
-  assign second_cell = cells[second_first];
-
+  // second and third cells
+  // Each lookup of the 256-entry next-cell table takes two cycles: the low four
+  // bits pick a cell in each group of sixteen, the high four bits pick the group.
+  // The second cell is written two cycles after the load and the third four
+  // cycles after it, both ahead of the entry's first offer.
   always_ff @(posedge clk) begin
     if (rst) begin
+      lookup_valid <= 1'b0;
       second_valid <= 1'b0;
+      third_lookup_valid <= 1'b0;
       third_valid <= 1'b0;
     end else begin
-      second_valid <= load_valid;
-      third_valid <= second_valid;
+      lookup_valid <= load_valid;
+      second_valid <= lookup_valid;
+      third_lookup_valid <= second_valid;
+      third_valid <= third_lookup_valid;
     end
-    second_entry <= load_entry;
-    second_first <= record[7:0];
-    third_entry <= second_entry;
-    third_second <= second_cell;
+    lookup_entry <= load_entry;
+    second_entry <= lookup_entry;
+    third_lookup_entry <= second_entry;
+    third_entry <= third_lookup_entry;
   end
+
+  next_cell_lookup second_lookup (
+    .clk        (clk),
+    .number     (record[7:0]),
+    .next_cells (next_cells),
+    .next_cell  (second_cell)
+  );
+
+  next_cell_lookup third_lookup (
+    .clk        (clk),
+    .number     (second_cell),
+    .next_cells (next_cells),
+    .next_cell  (third_cell)
+  );
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     localparam int GROUP = e / P;
@@ -209,7 +228,7 @@ module ingress_entries #(
         second[e] <= second_cell;
       end
       if (third_here[e]) begin
-        third[e] <= cells[third_second];
+        third[e] <= third_cell;
       end
     end
 

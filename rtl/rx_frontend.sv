@@ -118,7 +118,9 @@ module rx_frontend (
   logic [3:0]  parse_beats;
   logic [3:0]  parse_last_dwords;
   logic [5:0]  parse_credits;
-  logic [43:0] parse_address;
+  logic        parse_four_dw;
+  logic [43:0] parse_address_long;
+  logic [11:0] parse_address_short;
   logic [7:0]  parse_bus;
   logic [4:0]  parse_window_hit;
   logic [4:0]  parse_bus_hit;
@@ -136,12 +138,16 @@ module rx_frontend (
     .beats         (parse_beats),
     .last_dwords   (parse_last_dwords),
     .data_credits  (parse_credits),
-    .address       (parse_address),
+    .four_dw       (parse_four_dw),
+    .address_long  (parse_address_long),
+    .address_short (parse_address_short),
     .bus           (parse_bus)
   );
 
   tlp_route route (
-    .address         (parse_address),
+    .four_dw         (parse_four_dw),
+    .address_long    (parse_address_long),
+    .address_short   (parse_address_short),
     .bus             (parse_bus),
     .bus_secondary   (bus_secondary),
     .bus_subordinate (bus_subordinate),

@@ -13,7 +13,9 @@ module tlp_parse (
   output logic [3:0]   beats,
   output logic [3:0]   last_dwords,
   output logic [5:0]   data_credits,
-  output logic [43:0]  address,
+  output logic         four_dw,
+  output logic [43:0]  address_long,
+  output logic [11:0]  address_short,
   output logic [7:0]   bus
 );
 
@@ -23,7 +25,6 @@ module tlp_parse (
   logic       digest;
   logic [9:0] length;
   logic       has_data;
-  logic       four_dw;
   logic       three_dw_only;
 
   logic       memory;
@@ -72,10 +73,9 @@ module tlp_parse (
   assign last_dwords = total_dwords[3:0];
   assign data_credits = oversize ? 6'd32 : 6'((data_dwords + 8'd3) >> 2);
 
-  // address bits 63:20 and target bus
-  assign address = four_dw
-                 ? {header[71:64], header[79:72], header[87:80], header[95:88], header[103:96], header[111:108]}
-                 : {32'd0, header[71:64], header[79:76]};
+  // address bits 63:20 in both header layouts, and target bus
+  assign address_long = {header[71:64], header[79:72], header[87:80], header[95:88], header[103:96], header[111:108]};
+  assign address_short = {header[71:64], header[79:76]};
   assign bus = header[71:64];
 
 endmodule

@@ -1,5 +1,7 @@
 module tlp_route (
-  input  logic [43:0]      address,
+  input  logic             four_dw,
+  input  logic [43:0]      address_long,
+  input  logic [11:0]      address_short,
   input  logic [7:0]       bus,
   input  logic [4:0][7:0]  bus_secondary,
   input  logic [4:0][7:0]  bus_subordinate,
@@ -10,7 +12,13 @@ module tlp_route (
 );
 
   for (genvar b = 0; b < 5; b++) begin : g_bridge
-    assign window_hit[b] = address >= window_base[b] && address <= window_limit[b];
+    logic long_hit;
+    logic short_hit;
+
+    // both layouts are compared at once, so the format bit selects only the result
+    assign long_hit = address_long >= window_base[b] && address_long <= window_limit[b];
+    assign short_hit = {32'd0, address_short} >= window_base[b] && {32'd0, address_short} <= window_limit[b];
+    assign window_hit[b] = four_dw ? long_hit : short_hit;
     assign bus_hit[b] = bus >= bus_secondary[b] && bus <= bus_subordinate[b];
   end
 
