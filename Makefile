@@ -22,11 +22,12 @@ all: place
 -include flow/checks.mk
 -include flow/backend.mk
 
-# A stamp holds the sha256 of a stage's inputs and is rewritten only when that
-# changes, so a fresh checkout over an old build/ redoes nothing that is current.
+# A stamp holds the sha256 of a stage's inputs, their content only, and is
+# rewritten only when that changes, so a fresh checkout over an old build/
+# redoes nothing that is current.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ echo "$(THREADS) $(RTL_FILES)"; sha256sum $(1); } | sha256sum > $@.new
+	@{ echo "$(THREADS)$(if $(STAMP_EXTRA), $(STAMP_EXTRA)) $(RTL_FILES)"; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -9,14 +9,19 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
 # routing: global route, repair, antennas, detailed route
+# The router gets more threads than the other stages; the count is part of
+# the stamp, because the result depends on it.
+ROUTE_THREADS = 12
+
 route: $(BUILD)/5_route.odb
 
+$(STAMPS)/route: STAMP_EXTRA = $(ROUTE_THREADS)
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@
-	$(call run,$(OPENROAD) flow/route.tcl,5_route)
+	$(call run,openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_route)
 
 # finishing: fill, checks, netlist, DEF and parasitics
 finish: $(BUILD)/6_final.odb
@@ -78,3 +83,32 @@ $(REPORTS)/clock_report.txt: $(STAMPS)/clock_report
 	@cat $@
 
 .PHONY: cts route finish gds views eco clock-report
+
+# sign-off: the layout from scratch, the project's own checks on the final
+# netlist and database, then the sign-off run, recorded in runs/signoff.csv
+# Every step runs even when an earlier one fails; the target fails if any did.
+FINAL_CHECKS = OCC_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v \
+  SCAN_NETLIST=$(BUILD)/6_final.v SLVT_DESIGN=$(BUILD)/6_final.v
+
+signoff: gds macro-views
+	@status=0; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS) || status=1; \
+	ODB=$(BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
+	cat $(LOGS)/check_floorplan_final.log; \
+	signoff run signoff/$(TOP).toml --record || status=1; \
+	exit $$status
+
+.PHONY: signoff
+
+# macro views for sign-off
+MACRO_VIEWS = $(foreach macro,fakeregfile_128x64 fakeram7_64x28,$(BUILD)/macros/$(macro).lib)
+
+macro-views: $(MACRO_VIEWS)
+
+$(BUILD)/macros/%.lib: scripts/macro_views.py
+	@mkdir -p $(dir $@)
+	@python3 scripts/macro_views.py $(PLATFORM_DIR)/lib/NLDM/$*.lib $@
+
+.PHONY: macro-views

@@ -161,6 +161,105 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins on trees of their own: $macro_pins"
 
+# clock gate copies
+# A gate whose registers spread across the die (the crossbar input and column
+# registers, the transmit data) would need a deep tree of its own below it.
+# It gets one copy for each group of about 64 registers, at the group's
+# centre, so that the copies sit one level down the main tree. The groups
+# come from a few rounds of k-means on the clock pins' positions.
+set group_size 64
+set copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set sinks {}
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks $iterm
+    lappend points [list $x $y]
+  }
+  set count [llength $sinks]
+  if {$count <= 1.5 * $group_size} continue
+  set groups [expr {int(ceil($count / double($group_size)))}]
+
+  set order [lsort -integer -indices -index 0 $points]
+  set centres {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend centres [lindex $points [lindex $order [expr {int(($group + 0.5) * $count / $groups)}]]]
+  }
+  for {set round 0} {$round < 10} {incr round} {
+    set members [lrepeat $groups {}]
+    set index 0
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance Inf
+      set group 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$distance < $best_distance} {
+          set best $group
+          set best_distance $distance
+        }
+        incr group
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set next {}
+    for {set group 0} {$group < $groups} {incr group} {
+      set indices [lindex $members $group]
+      if {![llength $indices]} {
+        lappend next [lindex $centres $group]
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach index $indices {
+        lassign [lindex $points $index] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lappend next [list [expr {$sum_x / [llength $indices]}] [expr {$sum_y / [llength $indices]}]]
+    }
+    set centres $next
+  }
+
+  for {set group 0} {$group < $groups} {incr group} {
+    set indices [lindex $members $group]
+    if {![llength $indices]} continue
+    lassign [lindex $centres $group] x y
+    if {$group == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $master "[$inst getName]_copy$group"]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set gated [odb::dbNet_create $block "[$net getName]_copy$group"]
+      $gated setSigType [$net getSigType]
+      [$gate findITerm GCLK] connect $gated
+      foreach index $indices {
+        set iterm [lindex $sinks $index]
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      incr copies
+    }
+    $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "clock gate copies: $copies"
+
 # The tree builder moves clock gates towards their flops; the OCCs and the
 # cfg_clk mux stay beside their pins.
 set pinned {}
@@ -169,10 +268,18 @@ foreach root [list $core_root $link_root $cfg_root] {
   lappend pinned $inst [$inst getLocation]
 }
 
-set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree is built of SLVT buffers and gates from the start: with LVT ones
+# the slow corner's insertion delay lies far over the 350 ps ceiling. The
+# clock gates keep their footprint.
+foreach inst [$block getInsts] {
+  if {[regsub {^(ICGx2)_ASAP7_75t_[LR]$} [[$inst getMaster] getName] {\1_ASAP7_75t_SL} name]} {
+    $inst swapMaster [$db findMaster $name]
+  }
+}
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 repair_clock_inverters
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
+  -sink_clustering_enable -balance_levels -repair_clock_nets
 foreach {inst location} $pinned {
   $inst setLocation {*}$location
 }
@@ -191,7 +298,7 @@ set_propagated_clock [all_clocks]
 set drivers {}
 foreach root [list $core_root $link_root] {
   set gate [driver_of $root]
-  set drive [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] "[$root getName]_drive"]
+  set drive [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "[$root getName]_drive"]
   $drive setLocation {*}[[$gate getInst] getLocation]
   $drive setPlacementStatus PLACED
   set between [odb::dbNet_create $block "[$root getName]_gated"]
@@ -391,7 +498,7 @@ set ::clock_tree_built 1
 read_mode_constraints $::env(SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 100
 # The kit's delay cells are barred from placement but serve hold repair
 # well: the pins' zero minimum delay costs every input flop a few of them.
 unset_dont_use [get_lib_cells */HB*]

@@ -39,7 +39,7 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 5 -max_passes 10
 repair_timing -hold -hold_margin 10
 
 # Cells that the repair left alone are locked, so that only new and resized

@@ -99,3 +99,23 @@ and routing, which no run has reached yet.
      - not run
      - 138,199
      - *Placement with a buffered scan enable and slew repair after setup repair*
+   * - capture-select copies alone
+     - ``a81c285``
+     - detailed placement, 10 passes
+     - -328
+     - -295,553
+     - not run
+     - not run
+     - not run
+     - 
+     - *Placement with two-cycle next-cell lookups*
+   * - two-cycle next-cell lookups, parallel window compares
+     - ``d7a8516``
+     - detailed placement, 10 passes
+     - -243
+     - -121,838
+     - not run
+     - not run
+     - not run
+     - 139,359
+     - *Placement with two-cycle next-cell lookups*

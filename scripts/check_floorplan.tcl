@@ -18,7 +18,7 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# utilization: cells, taps and macros over the core
+# utilization: cells, taps and macros over the core, fillers left out
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
+  } elseif {[string match FILLER* [$master getName]]} {
+    continue
   } else {
     set cell_area [expr {$cell_area + $area}]
   }

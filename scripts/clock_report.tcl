@@ -43,45 +43,7 @@ if {![info exists ::env(MODE)]} {
 source flow/platform.tcl
 source flow/timing.tcl
 
-# typical and fast views beside the slow ones that platform.tcl read
-suppress_message STA 1111
-foreach corner $scenes {
-  set libs($corner) [list $lib_dir/fakeregfile_128x64.lib $lib_dir/fakeram7_64x28.lib]
-  foreach vt {LVT RVT SLVT} {
-    foreach file [list SEQ_${vt}_${corner}_nldm_220123.lib INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        AO_${vt}_${corner}_nldm_211120.lib.gz OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-      lappend libs($corner) $lib_dir/asap7sc7p5t_$file
-      if {$corner ne "SS"} {
-        read_liberty $lib_dir/asap7sc7p5t_$file
-      }
-    }
-  }
-}
-foreach corner $scenes {
-  define_scene $corner -liberty $libs($corner)
-}
-
-# The port budgets measure the tree while the SDC is read, and OpenSTA passes
-# no edge through a clock gate that test_mode holds open. The case on
-# test_mode is set after the read, where free_held_gates judges it.
-proc read_mode_constraints {file} {
-  set ::test_mode_case {}
-  rename ::sta::set_case_analysis_cmd ::sta::set_case_analysis_now
-  proc ::sta::set_case_analysis_cmd {pin value} {
-    if {[get_full_name $pin] eq "test_mode"} {
-      lappend ::test_mode_case $pin $value
-    } else {
-      ::sta::set_case_analysis_now $pin $value
-    }
-  }
-  read_constraints $file
-  rename ::sta::set_case_analysis_cmd {}
-  rename ::sta::set_case_analysis_now ::sta::set_case_analysis_cmd
-  foreach {pin value} $::test_mode_case {
-    ::sta::set_case_analysis_cmd $pin $value
-  }
-  free_held_gates
-}
+source flow/corners.tcl
 
 read_db $odb
 source $platform/setRC.tcl

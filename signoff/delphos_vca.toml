@@ -68,13 +68,17 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# run-time views without the kit's clock-pin energies, which power.macro_mw
+# replaces; make macro-views writes them
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = "build/macros/fakeregfile_128x64.lib"
 
 [[macro]]
 name = "fakeram7_64x28"
 model = ["sim/fakeram7_64x28.v"]
+lib = "build/macros/fakeram7_64x28.lib"
 
 # the flow swaps every flop for its scan twin and stitches the chains after placement
 [[inserted]]
