@@ -451,7 +451,10 @@ included, in func and in capture, to match the neighbour slices that share
 the clock. ``link_clk`` insertion is at most 350 ps. Skew is within 80 ps in
 each domain. Each OCC sits beside its clock port and takes at most 50 ps of
 the 350 ps. Low-Vt clock buffers on M5 and above are used where the cap
-needs them.
+needs them. A clock gate with more than 96 registers (the crossbar input
+and column registers, the transmit data) is copied once for each group of
+about 64 of its registers and placed among them, so that each copy sits one
+level down the main tree.
 
 The SRAM clock pins are balanced 40 to 60 ps ahead of the flops that drive
 the macro inputs, inside the insertion window. This is the hold plan for

@@ -276,10 +276,16 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster $name]
   }
 }
-set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The OCC's clock mux takes a third of the OCC's 50 ps share in RVT.
+foreach inst [$block getInsts] {
+  if {[string match *_occ.occ_mux.* [$inst getName]] && [regexp {^AO22x[12]_ASAP7_75t_[LR]$} [[$inst getMaster] getName]]} {
+    $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
+  }
+}
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
-  -sink_clustering_enable -balance_levels -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets
 foreach {inst location} $pinned {
   $inst setLocation {*}$location
 }
@@ -498,7 +504,10 @@ set ::clock_tree_built 1
 read_mode_constraints $::env(SDC)
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 10 -max_passes 10 -repair_tns 100
+# With propagated clocks at three corners a pass over every failing endpoint
+# takes over an hour at this size; the worst tenth is repaired here, the
+# rest is left to the RTL.
+repair_timing -setup -setup_margin 10 -max_passes 5 -repair_tns 10
 # The kit's delay cells are barred from placement but serve hold repair
 # well: the pins' zero minimum delay costs every input flop a few of them.
 unset_dont_use [get_lib_cells */HB*]

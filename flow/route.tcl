@@ -26,8 +26,11 @@ report_timing_summary $::env(REPORTS)/5_1_grt
 # repair with wires from the global route
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -max_passes 10
-repair_timing -hold -hold_margin 10
+# Setup repair after the tree already took the long paths as far as sizing
+# goes; here it works on the worst tenth of the endpoints only, which keeps
+# the stage's time to the router's.
+repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_route_congestion_repair.rpt
