@@ -26,10 +26,8 @@ report_timing_summary $::env(REPORTS)/5_1_grt
 # repair with wires from the global route
 global_route -start_incremental
 repair_design
-# Setup repair after the tree already took the long paths as far as sizing
-# goes; here it works on the worst tenth of the endpoints only, which keeps
-# the stage's time to the router's.
-repair_timing -setup -setup_margin 5 -max_passes 5 -repair_tns 10
+# Setup is left as the tree's repair made it: what fails there needs the
+# RTL, and a repair pass at three corners costs more than the router here.
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
