@@ -27,7 +27,7 @@ all: place
 # redoes nothing that is current.
 define stamp
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ echo "$(THREADS)$(if $(STAMP_EXTRA), $(STAMP_EXTRA)) $(RTL_FILES)"; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
+	@{ echo "$(THREADS)$(if $(2), $(2)) $(RTL_FILES)"; sha256sum $(1) | cut -c1-64; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -15,9 +15,8 @@ ROUTE_THREADS = 12
 
 route: $(BUILD)/5_route.odb
 
-$(STAMPS)/route: STAMP_EXTRA = $(ROUTE_THREADS)
 $(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@
