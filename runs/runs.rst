@@ -2,9 +2,9 @@ Runs
 ====
 
 Every run of the flow that decided something, in order. Slack is setup at
-the slow corner in functional mode with placement parasitics (worst of
-``core_clk`` and ``link_clk``). Hold, overflow and DRC need the clock tree
-and routing, which no run has reached yet.
+the slow corner in functional mode with estimated parasitics (worst of
+``core_clk`` and ``link_clk``); hold is the worst of SS, TT and FF. Overflow
+and DRC need routing.
 
 .. list-table::
    :header-rows: 1
@@ -119,3 +119,23 @@ and routing, which no run has reached yet.
      - not run
      - 139,359
      - *Placement with two-cycle next-cell lookups*
+   * - clock tree trials (SLVT tree, gate copies, OCC mux)
+     - ``a81c285``
+     - clock tree, no repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Clock tree trials on the full placement*
+   * - clock tree of the frozen RTL
+     - ``d7a8516`` (flow ``9b7ca0d``)
+     - clock tree, setup and hold repair
+     - -176
+     - -52,032
+     - -24.0
+     - 
+     - 
+     - 171,908
+     - *Clock tree of the frozen RTL*

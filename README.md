@@ -11,10 +11,27 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Placed layout](runs/place-4.png)
+![Placed layout](runs/place-5.png)
 
-The design is **not signed off**. It has reached placement; the clock tree,
-routing, GDS and the full sign-off run have not been made yet.
+The design is **not signed off**. The RTL is frozen (below). The flow has
+built the clock tree on the frozen RTL (`runs/cts-2.rst`); routing of that
+tree was started and has not finished, so there is no GDS and no full
+sign-off run yet. `make signoff` takes the same committed files from the
+tree to GDS, the own checks and the recorded sign-off run.
+
+## RTL freeze
+
+The RTL is frozen at commit `d7a8516`. After it, an RTL change needs a reason
+from a report, a review or a failing test.
+
+| Item | Value |
+|---|---|
+| Synthesized cells | 130,971 (`build/reports/synth_stat.txt` of `d7a8516`) |
+| Cells after placement | 139,359 |
+| `PENDING_ENTRIES` | 2 |
+| Die | 326.16 x 163.08 um |
+| Core | 321.84 x 158.76 um, from (2.16, 2.16) um |
+| Starting utilization | 54.0 %, scan flops included |
 
 ## Targets
 
@@ -24,48 +41,68 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, func, core_clk | 0 ps (placement aim -47 ps) | -349.9 ps | placement of `1331568` with flow `82dd895` (`runs/place-4.rst`) |
-| Setup, func, link_clk | 0 ps (placement aim -50 ps) | -103.9 ps | same |
-| Setup, func, cfg_clk | 0 ps | +2,191 ps | same |
-| Setup, capture, core_clk / link_clk | 0 ps | -349.9 ps / -103.9 ps | same |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -243.0 ps at placement | placement of `d7a8516` (`runs/place-5.rst`) |
+| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps at placement | same |
+| Setup, func cfg_clk, capture scan_clk | 0 ps | +2,196 ps, +4,448 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
-| Hold, SS and FF | 0 ps | not run (no clock tree yet) | |
-| core_clk insertion, every sink | 280 to 350 ps | not run | |
-| link_clk insertion | at most 350 ps | not run | |
-| Skew per domain | 80 ps | not run | |
-| SLVT share | at most 35 % | 11.4 % | same placement |
-| Static IR drop per rail | 3 % | not run | |
-| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `1331568` |
-| Receive throughput | at least 0.93 beats per core cycle | 0.9412 | bench `workload`, `1331568` |
-| Transmit throughput | at least 0.93 beats per core cycle | 0.999 | bench `workload`, `1331568` |
+| Setup after the clock tree, SS, func | 0 ps | core_clk -176.1 ps, link_clk -151.2 ps (estimated parasitics) | clock tree of `d7a8516` with flow `9b7ca0d` (`runs/cts-2.rst`) |
+| Hold after the clock tree, SS, TT, FF | 0 ps | -24.0 ps, TNS -87 ps, after 23,493 hold cells | same |
+| core_clk insertion, every sink | 280 to 350 ps | 353.7 to 470.7 ps at SS (TT 269.5 to 363.5, FF 220.9 to 317.2) | clock report on the tree of `d7a8516` with flow `9b7ca0d` (`runs/cts-2.rst`) |
+| link_clk insertion | at most 350 ps | 398.0 ps at SS | same |
+| Skew per domain | 80 ps | core_clk 116.9 ps, link_clk 95.3 ps at SS | same |
+| OCC share of insertion | 50 ps | core_clk 92.0 ps, link_clk 84.5 ps at SS | same |
+| SRAM clock pins ahead of their flops | 40 to 60 ps | core_clk -63.5 to 57.1 ps, link_clk -2.4 to 55.0 ps at SS | same |
+| SLVT share | at most 35 % | 14.2 % of 181,010 instances, taps included, after the tree | `make check-slvt` on the clock tree of `d7a8516` (`runs/cts-2.rst`) |
+| Static IR drop per rail | 3 % | not measured yet | |
+| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `d7a8516` |
+| Receive throughput | at least 0.93 beats per core cycle | 0.9412 | bench `workload`, `d7a8516` |
+| Transmit throughput | at least 0.93 beats per core cycle | 0.999 | bench `workload`, `d7a8516` |
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 32,894 scan flops, chains of 131 to 2,334 | `make check-scan` on the placed netlist of `1331568` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
-| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 18 of 20 | `signoff --only lock,design,bench,mutants,coverage`, `1331568` |
-| Instances | about 48,000 planned | 130,403 at `PENDING_ENTRIES` = 2 | `runs/synth-size.rst` |
-| Starting utilization | 54 % | 54.0 % (324 x 162 um) | floorplan |
+| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 18 of 20 | `signoff --only design,bench,coverage,mutants`, `f49de8a` |
+| Gate-level bench on the synthesized netlist | pass | pass from every start | `signoff --only gatesim`, `d7a8516` |
+| Instances | about 48,000 planned | 130,971 at `PENDING_ENTRIES` = 2 | synthesis of `d7a8516`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
-- Placed setup slack misses the 5 % window of the period: -349.9 ps on
-  `core_clk` and -103.9 ps on `link_clk` (`runs/place-4.rst` gives the
-  figures and the paths that limit them: the next-cell lookup of the
-  ingress read-ahead, and the bridge-window compares of the receive
-  parser).
+- Placed setup slack misses the 5 % window on `core_clk`: -243.0 ps
+  (`runs/place-5.rst`). The worst paths run from the header macro's read
+  through the header's SEC-DED correction into the enqueue registers; a
+  register behind the correction would take them apart. `link_clk` meets
+  its aim.
+- The clock report fails at SS: `core_clk` insertion 353.7 to 470.7 ps
+  against 280 to 350, skew 116.9 ps against 80, the OCC 92.0 ps against 50,
+  and some macro clock pins lag their flops (`runs/cts-2.rst`). The tree
+  builder balances its gate tree and its register tree with delay buffers
+  at the top, and the register tree has seven levels (`runs/cts-1.rst`).
+  The OCC's share grows once its controller flops hang on the clock port
+  with the SDC's driver.
+- Setup after the clock tree: `core_clk` -176.1 ps, with the same header
+  paths at the top. The worst `link_clk` figure (-151.2 ps) is the bound on
+  `core_rst_n` into the `link_clk` joint-reset synchronizer, which starts
+  from the port budget counted from the tree's mean arrival (442 ps); the
+  bound of that crossing must start at the port, a change to the
+  constraints that the next run takes.
+- Hold repair put 23,493 delay cells (7.6 % of the area) on the scan paths,
+  where one flop drives the next one's scan input directly and the two sit
+  on different branches of the tree. The chains are stitched by position;
+  stitching along the tree's leaves would avoid most of them.
+- Routing, GDS, power, IR drop, DRC, LVS and the full sign-off run have not
+  been made on the full design. The router was started on the tree of
+  `runs/cts-2.rst` and had not finished.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
-- Clock tree, routing, GDS, hand-off views, power and IR drop, DRC and LVS,
-  and the full `signoff` run are not done. The scripts for the stages after
-  placement are in `flow/`; only the clock tree has been tried on the full
-  placement, and it gave `core_clk` insertion of 497 to 658 ps at SS against
-  the 280 to 350 ps window, with 145 ps in the OCC against 50 ps.
+- Six mutants survive the bench: 14, 19, 23 and 28 of the set over all
+  modules and 95 and 99 of the control set (a clock-gate clock inverted in
+  a Gray-count crossing, a reset value of the free-header fetch, the
+  credit-limit hold, a synchronizer reset, the corrected-error counter's
+  saturation, the phase table's fetch select). Both sets stay above their
+  bars; the tests that would catch them are not written yet.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
-- `.ci/run` has been run only in its parts. It takes well over the 20-minute
-  aim: synthesis about 6 minutes, placement with setup repair about 30,
-  the early sign-off check about 10, and mutants about 8.
-- The latest RTL change (nine copies of the read-ahead capture select,
-  commit `4dda5a2`) passes the bench but has not been placed yet.
+- `.ci/run` runs the bench, coverage, mutants and the flow through
+  placement, and takes about 50 minutes, well over the 20-minute aim.
 
 ## Tools
 
@@ -79,9 +116,11 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, read in place.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench and mutants, the flow through placement, the early sign-off check on the placed database and the floorplan check |
+| `.ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off check on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each writing its database under `build/` |
 | `make cts route finish gds views` | the stages after placement (`flow/backend.mk`) |
+| `make signoff` | the layout to GDS, the clock report, the own checks on the final netlist, the floorplan check and the recorded sign-off run |
+| `make clock-report` | insertion delay and skew of every domain at every sink, in func and capture, at SS, TT and FF |
 | `make model` | the two Murphi models of the crossbar protocol (outside CI) |
 | `make check-own` | the project's own netlist checks: OCC pulses, scan shift, four-state reset, SLVT share |
 | `signoff run signoff/delphos_vca.toml` | the sign-off run |
