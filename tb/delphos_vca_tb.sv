@@ -1109,10 +1109,10 @@ module delphos_vca_tb;
     finish_test();
   endtask
 
-  task automatic program_preference(logic [13:0] entry);
+  task automatic program_preference(logic [13:0] even_entry, logic [13:0] odd_entry);
     for (int w = 0; w < 64; w++) begin
       master.write_ok(PHASE_ADDR, 32'(w));
-      master.write_ok(PHASE_DATA, {4'h0, entry, entry});
+      master.write_ok(PHASE_DATA, w % 2 == 0 ? {4'h0, even_entry, even_entry} : {4'h0, odd_entry, odd_entry});
     end
   endtask
 
@@ -1127,9 +1127,37 @@ module delphos_vca_tb;
         counts[k][v] = egress.offers_by[k][v] - start[k][v];
   endtask
 
+  // offers by neighbour and by core_cycle modulo 4, which is one even and one odd word at PHASE_TIME 0
+  task automatic offer_residues(int window, output int hits [4][4]);
+    for (int k = 0; k < 4; k++)
+      hits[k] = '{0, 0, 0, 0};
+    repeat (window) begin
+      cycles(1);
+      for (int k = 0; k < 4; k++)
+        if (xbar_gnt_out[4 * k])
+          hits[k][int'(core_cycle % 4)]++;
+    end
+  endtask
+
+  // shadow word written and read back while the egress arbitrates from the active table
+  task automatic shadow_traffic(int rounds);
+    master.write_ok(PHASE_ADDR, 32'd5);
+    for (int n = 0; n < rounds; n++) begin
+      logic [27:0] word;
+      word = 28'($urandom);
+      master.write_ok(PHASE_DATA, 32'(word));
+      check_counter(PHASE_DATA, 32'(word), "shadow word written during arbitration");
+    end
+  endtask
+
   task automatic test_tx_ready();
     int counts [4][2];
     int total;
+    int quiet [4][4];
+    int busy [4][4];
+    int odd_first;
+    int outside;
+    int preferred;
     generous_partner();
     fc_ret_delay = 2;
     power_on(3, 2, 8'hF0);
@@ -1165,10 +1193,10 @@ module delphos_vca_tb;
     for (int k = 0; k < 4; k++) begin
       nb_gen_pct[k] = 100;
       nb_gen_cap[k] = 12;
-      nb_gen_size[k] = SIZE_MIX;
-      nb_gen_weight[k] = k == 0 ? '{'{80, 0, 0}, '{0, 0, 0}} : (k == 2 ? '{'{0, 0, 0}, '{80, 0, 0}} : '{'{40, 0, 0}, '{40, 0, 0}});
+      nb_gen_size[k] = SIZE_ONE_BEAT;
+      nb_gen_weight[k] = '{'{40, 0, 0}, '{40, 0, 0}};
     end
-    program_preference(14'h041);
+    program_preference(14'h077, 14'h088);
     master.write_ok(PHASE_TIME, 32'd0);
     measure_offers(1200, counts);
     total = 0;
@@ -1178,12 +1206,35 @@ module delphos_vca_tb;
       if (total == 0 || (counts[k][0] + counts[k][1]) * 100 < total * 10)
         fail($sformatf("neighbour %0d got %0d of %0d offers with no preference", k, counts[k][0] + counts[k][1], total));
     swap_tables(-1);
-    measure_offers(1200, counts);
-    total = 0;
-    for (int k = 0; k < 4; k++)
-      total += counts[k][0] + counts[k][1];
-    if (total == 0 || (counts[0][0] + counts[2][1]) * 100 < total * 80)
-      fail($sformatf("preferred neighbours got %0d of %0d offers", counts[0][0] + counts[2][1], total));
+
+    // even words prefer neighbours 0 to 2 and odd words neighbour 3, one cycle per phase
+    offer_residues(400, quiet);
+    odd_first = -1;
+    for (int r = 0; r < 4; r++)
+      if (quiet[3][r] > 0 && quiet[3][(r + 1) % 4] > 0 && quiet[3][(r + 2) % 4] == 0 && quiet[3][(r + 3) % 4] == 0)
+        odd_first = r;
+    if (odd_first < 0) begin
+      fail($sformatf("neighbour 3 offered %0d, %0d, %0d and %0d times in cycles 0 to 3 of every four, expected two adjacent cycles",
+                     quiet[3][0], quiet[3][1], quiet[3][2], quiet[3][3]));
+    end else begin
+      // shadow accesses must leave the active table's preference alone
+      fork
+        offer_residues(1100, busy);
+        shadow_traffic(10);
+      join
+      outside = busy[3][(odd_first + 2) % 4] + busy[3][(odd_first + 3) % 4];
+      if (outside != 0)
+        fail($sformatf("neighbour 3 offered %0d times in even words while the shadow table was accessed", outside));
+      total = 0;
+      preferred = 0;
+      for (int k = 0; k < 4; k++)
+        for (int r = 0; r < 2; r++)
+          total += quiet[k][(odd_first + r) % 4] + busy[k][(odd_first + r) % 4];
+      for (int r = 0; r < 2; r++)
+        preferred += quiet[3][(odd_first + r) % 4] + busy[3][(odd_first + r) % 4];
+      if (total == 0 || preferred * 100 < total * 80)
+        fail($sformatf("neighbour 3 got %0d of %0d offers in odd words, where it is preferred", preferred, total));
+    end
     finish_test();
   endtask
 

@@ -60,7 +60,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 32,894 scan flops, chains of 131 to 2,334 | `make check-scan` on the placed netlist of `1331568` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
-| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 18 of 20 | `signoff --only design,bench,coverage,mutants`, `f49de8a` |
+| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` with the bench of this commit; coverage at `f49de8a` |
 | Gate-level bench on the synthesized netlist | pass | pass from every start | `signoff --only gatesim`, `d7a8516` |
 | Instances | about 48,000 planned | 130,971 at `PENDING_ENTRIES` = 2 | synthesis of `d7a8516`; choice in `runs/synth-size.rst` |
 
@@ -93,12 +93,20 @@ estimates of the routed result.
   `runs/cts-2.rst` and had not finished.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
-- Six mutants survive the bench: 14, 19, 23 and 28 of the set over all
-  modules and 95 and 99 of the control set (a clock-gate clock inverted in
-  a Gray-count crossing, a reset value of the free-header fetch, the
-  credit-limit hold, a synchronizer reset, the corrected-error counter's
-  saturation, the phase table's fetch select). Both sets stay above their
-  bars; the tests that would catch them are not written yet.
+- Five mutants survive the bench. Mutant 99 of the control set (the phase
+  table's fetch dropped during a register access) is caught by the
+  `tx_ready` run, which now checks the active table's preference word by
+  word while the shadow table is written and read. Of the rest, 14 (a
+  next-cell entry written on the falling `link_clk` edge), 19 (the free
+  header list's first pop skipping four numbers, far more than the credits
+  can use), 23 (the credit-limit hold captured while a restart is up, when
+  nothing reads it) and 28 (the first stage of one freed-header
+  synchronizer without reset, which the core side clears within a cycle)
+  show no difference at the ports in a zero-delay simulation, by argument
+  rather than proof. Mutant 95 (saturation of `HDR_ERRORS`) needs 65,535
+  corrected headers, which the run budget of 40 s does not allow. The
+  `tx_ready` run no longer checks a preference that differs between the two
+  VCs, which its earlier version did.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
 - `.ci/run` runs the bench, coverage, mutants and the flow through
