@@ -8,6 +8,9 @@ OCC mux and BUFx16f among its buffers (*Clock tree trials on the full
 placement*). Setup repair after the tree works on the worst tenth of the
 failing endpoints, and hold repair on all of them, at SS, TT and FF at once.
 
+.. image:: cts-2.png
+   :width: 600
+
 Lines from the stage log::
 
     clock gate copies: 69
