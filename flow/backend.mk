@@ -8,15 +8,25 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@rm -f $@
 	$(call run,$(OPENROAD) flow/cts.tcl,4_cts)
 
-# routing: global route, repair, antennas, detailed route
+# global route: routes, repair with their wires, antennas
+grt: $(BUILD)/5_1_grt.odb
+
+$(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/grt.tcl $(SDC_FILES))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	@rm -f $@
+	$(call run,$(OPENROAD) flow/grt.tcl,5_1_grt)
+
+# detailed route
 # The router gets more threads than the other stages; the count is part of
 # the stamp, because the result depends on it.
 ROUTE_THREADS = 12
 
 route: $(BUILD)/5_route.odb
 
-$(STAMPS)/route: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/route.tcl $(SDC_FILES),$(ROUTE_THREADS))
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/platform.tcl flow/timing.tcl flow/route.tcl,$(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@
@@ -81,7 +91,7 @@ $(REPORTS)/clock_report.txt: $(STAMPS)/clock_report
 	@cp $(LOGS)/clock_report.log $@
 	@cat $@
 
-.PHONY: cts route finish gds views eco clock-report
+.PHONY: cts grt route finish gds views eco clock-report
 
 # sign-off: the layout from scratch, the project's own checks on the final
 # netlist and database, then the sign-off run, recorded in runs/signoff.csv

@@ -126,7 +126,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, read in place.
 |---|---|
 | `.ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off check on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each writing its database under `build/` |
-| `make cts route finish gds views` | the stages after placement (`flow/backend.mk`) |
+| `make cts grt route finish gds views` | the stages after placement (`flow/backend.mk`): clock tree, global route, detailed route, fill and parasitics, stream, hand-off views |
 | `make signoff` | the layout to GDS, the clock report, the own checks on the final netlist, the floorplan check and the recorded sign-off run |
 | `make clock-report` | insertion delay and skew of every domain at every sink, in func and capture, at SS, TT and FF |
 | `make model` | the two Murphi models of the crossbar protocol (outside CI) |
