@@ -139,3 +139,13 @@ and DRC need routing.
      - 
      - 171,908
      - *Clock tree of the frozen RTL*
+   * - global route of the clock tree stage
+     - ``d7a8516`` (flow ``3810fe1``)
+     - global route, stopped after 50 congestion rounds
+     - 
+     - 
+     - 
+     - not removed
+     - not run
+     - 181,010
+     - *Global routing of the clock tree stage*

@@ -14,9 +14,9 @@ Yosys and OpenROAD flow.
 ![Placed layout](runs/place-5.png)
 
 The design is **not signed off**. The RTL is frozen (below). The flow has
-built the clock tree on the frozen RTL (`runs/cts-2.rst`); routing of that
-tree was started and has not finished, so there is no GDS and no full
-sign-off run yet. `make signoff` takes the same committed files from the
+built the clock tree on the frozen RTL (`runs/cts-2.rst`); global routing of
+that tree left overflow (`runs/route-1.rst`), so there is no detailed route,
+no GDS and no full sign-off run yet. `make signoff` takes the same committed files from the
 tree to GDS, the own checks and the recorded sign-off run.
 
 ## RTL freeze
@@ -89,8 +89,11 @@ estimates of the routed result.
   on different branches of the tree. The chains are stitched by position;
   stitching along the tree's leaves would avoid most of them.
 - Routing, GDS, power, IR drop, DRC, LVS and the full sign-off run have not
-  been made on the full design. The router was started on the tree of
-  `runs/cts-2.rst` and had not finished.
+  been made on the full design. Global routing of the tree of
+  `runs/cts-2.rst` did not remove its overflow in 50 congestion rounds and
+  was stopped after 115 minutes (`runs/route-1.rst`); detailed routing was
+  not started. The likely causes are the hold cells, the north pin strip and
+  a tie-high net of 1,369 pins; the congestion map has not been read yet.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
 - Five mutants survive the bench. Mutant 99 of the control set (the phase
