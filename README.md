@@ -16,8 +16,9 @@ Yosys and OpenROAD flow.
 The design is **not signed off**. The RTL is frozen (below). The flow has
 built the clock tree on the frozen RTL (`runs/cts-2.rst`); global routing of
 that tree left overflow (`runs/route-1.rst`), so there is no detailed route,
-no GDS and no full sign-off run yet. `make signoff` takes the same committed files from the
-tree to GDS, the own checks and the recorded sign-off run.
+no GDS and no full sign-off run yet. `make signoff` takes the same
+committed files from the tree to GDS, the own checks and the recorded
+sign-off run.
 
 ## RTL freeze
 
@@ -60,7 +61,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 32,894 scan flops, chains of 131 to 2,334 | `make check-scan` on the placed netlist of `1331568` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
-| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` with the bench of this commit; coverage at `f49de8a` |
+| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` at `10ee6bf`; coverage at `f49de8a` |
 | Gate-level bench on the synthesized netlist | pass | pass from every start | `signoff --only gatesim`, `d7a8516` |
 | Instances | about 48,000 planned | 130,971 at `PENDING_ENTRIES` = 2 | synthesis of `d7a8516`; choice in `runs/synth-size.rst` |
 
