@@ -29,6 +29,27 @@ set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports core_rst_n]
 set_input_delay {*}[at_mean_arrival link_clk] -max 500 [get_ports link_rst_n]
 set_input_delay {*}[at_mean_arrival link_clk] -min 0 [get_ports link_rst_n]
 
+# Each domain's joint-reset synchronizer is released by either reset port
+# (their OR), so the other domain's port reaches it with no common clock. It
+# is bounded by one period of the receiving clock, as the crossings below,
+# counted from the outside launch. OpenSTA keeps the launching tree's mean
+# arrival, which the input delay is referenced to, under
+# -ignore_clock_latency, so that arrival is added back to the bound: the
+# latest over the loaded corners, 0 before the tree. The check counts the
+# reference register's late arrival, above the mean, so the bound errs on
+# the tight side.
+proc latest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return 0.0
+  }
+  return [sta::time_sta_ui [tcl::mathfunc::max {*}[dict values $means]]]
+}
+set_max_delay [expr {1000 + [latest_mean_arrival core_clk]}] -ignore_clock_latency \
+  -from [get_ports core_rst_n] -to [get_clocks link_clk]
+set_max_delay [expr {941 + [latest_mean_arrival link_clk]}] -ignore_clock_latency \
+  -from [get_ports link_rst_n] -to [get_clocks core_clk]
+
 # Register accesses cross to and from cfg_clk by handshakes whose data is held
 # until the far side answers. One period of the receiving clock bounds them.
 set_max_delay 941 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]

@@ -2,7 +2,7 @@
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/cts.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/cts.tcl flow/scan_leaves.tcl $(SDC_FILES))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@rm -f $@

@@ -284,8 +284,11 @@ foreach inst [$block getInsts] {
 }
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
+# No non-default rule: on the full design the global router spent hours
+# demoting the rules of congested clock nets one at a time, each time starting
+# its overflow loop again. The tree's wires keep to M5 and above.
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 foreach {inst location} $pinned {
   $inst setLocation {*}$location
 }
@@ -498,6 +501,10 @@ for {set round 0} {$round < 6} {incr round} {
   if {$settled && $round >= 3} break
 }
 detailed_placement
+
+# scan chains along the tree's leaves, before hold repair
+source [file join [file dirname [info script]] scan_leaves.tcl]
+scan_leaves::restitch $block 16
 
 # timing after the tree, with the port budgets taken from it
 set ::clock_tree_built 1

@@ -32,10 +32,21 @@ foreach {pattern port side} {*core_occ* core_clk 1 *link_occ* link_clk -1} {
   }
 }
 
+# Synthesis leaves one tie cell for each constant; the high one holds the
+# unused reset pins of the set-only flops, 1,369 pins across the die on one
+# net. Each load gets a tie cell of its own, which the placer sets beside it.
+foreach cell {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
+  lassign [split $cell /] name port
+  set library [get_name [get_property [lindex [get_lib_cells $name] 0] library]]
+  repair_tie_fanout -separation 0.5 $library/$name/$port
+}
+
 # Timing-driven global placement spent over 20 minutes in its resizer passes
 # at this size without finishing, so the placer runs on wire length and the
-# timing repair follows it.
-global_placement -density 0.62
+# timing repair follows it. It is routability-driven: placed on wire length
+# alone, the next-cell table's read multiplexers packed at the target density
+# south-east and overflowed every horizontal layer there at global route.
+global_placement -density 0.62 -routability_driven
 foreach inst $occ_cells {
   $inst setPlacementStatus PLACED
 }
