@@ -43,10 +43,17 @@ foreach cell {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 
 # Timing-driven global placement spent over 20 minutes in its resizer passes
 # at this size without finishing, so the placer runs on wire length and the
-# timing repair follows it. It is routability-driven: placed on wire length
-# alone, the next-cell table's read multiplexers packed at the target density
-# south-east and overflowed every horizontal layer there at global route.
-global_placement -density 0.62 -routability_driven
+# timing repair follows it. It is routability-driven, judged by the global
+# router with the layers and adjustments of the routing stage: placed on wire
+# length alone, the next-cell table's read multiplexers packed at the target
+# density south-east and overflowed every horizontal layer there at global
+# route. With the placer's own estimate (RUDY) the cells grew by 0.02 % only,
+# and the run then stalled in the scan step's clock queries.
+set_routing_layers -signal M2-M7 -clock M5-M7
+foreach {layer adjustment} {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_placement -density 0.62 -routability_driven -routability_use_grt
 foreach inst $occ_cells {
   $inst setPlacementStatus PLACED
 }

@@ -1,5 +1,7 @@
 include = "signoff/delphos_vca.limits.toml"
 design = "design.json"
+# about 165,000 instances flat: each tool gets four times its default time
+patience = 4
 
 [files]
 synth = "build/1_synth.v"
