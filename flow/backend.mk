@@ -11,12 +11,21 @@ $(BUILD)/4_cts.odb: $(STAMPS)/cts
 # global route: routes, repair with their wires, antennas
 grt: $(BUILD)/5_1_grt.odb
 
+# Pin access takes most of this stage and runs on the router's threads.
+# The overflow map is drawn over the outline that the floorplan logged.
+DIE_SIZE = $(shell sed -n 's/^outline \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(LOGS)/2_floorplan.log)
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/grt.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/grt.tcl $(SDC_FILES),$(ROUTE_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	@rm -f $@
-	$(call run,$(OPENROAD) flow/grt.tcl,5_1_grt)
+	$(call run,openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/grt.tcl,5_1_grt)
+	@for report in $(REPORTS)/5_1_grt_congestion $(REPORTS)/5_1_grt_congestion_repair; do \
+	  if [ -s $$report.rpt ]; then \
+	    $(PYTHON_EXE) scripts/congestion_png.py $$report.rpt $$report.png $(DIE_SIZE) > $$report.txt || exit 1; \
+	    head -1 $$report.txt; \
+	  fi; \
+	done
 
 # detailed route
 # The router gets more threads than the other stages; the count is part of

@@ -149,3 +149,33 @@ and DRC need routing.
      - not run
      - 181,010
      - *Global routing of the clock tree stage*
+   * - global route without clock rules (diagnostic)
+     - ``d7a8516`` (flow ``9b7ca0d``)
+     - global route, 3 rounds, no pin access
+     - 
+     - 
+     - 
+     - 14,884
+     - not run
+     - 181,010
+     - *Global route of the clock tree stage without clock rules*
+   * - routability-driven placement, placer's estimate
+     - ``d7a8516`` (flow ``ec6005b``)
+     - stopped in the scan step after 50 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Placement judged by the global router*
+   * - placement judged by the global router
+     - ``d7a8516`` (flow ``26e64f0``)
+     - detailed placement, 10 passes
+     - -423
+     - -436,921
+     - 
+     - 5,964 (3 rounds)
+     - not run
+     - 151,066
+     - *Placement judged by the global router*
