@@ -179,3 +179,13 @@ and DRC need routing.
      - not run
      - 151,066
      - *Placement judged by the global router*
+   * - clock tree on the placement judged by the router
+     - ``d7a8516`` (flow ``af9cdfb``)
+     - clock tree, setup and hold repair
+     - -246
+     - -172,195
+     - +10.0
+     - 
+     - 
+     - 
+     - *Clock tree on the placement judged by the global router*
