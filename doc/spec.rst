@@ -245,7 +245,10 @@ The 16 scan chains are built after floorplan. Every flop on a chain is
 swapped to an SDFH scan flop by a script once the floorplan is fixed, and
 the chains are stitched after global placement, each chain inside one clock
 domain and ordered by placement. The flow shares the 16 chains out between
-the domains by flop count. OCC controllers and reset synchronizers stay off
+the domains by flop count. Once the clock tree is built, each chain keeps
+its flops and its ends but is ordered again leaf net by leaf net, so that
+neighbours on a chain share a leaf of the tree and the hold repair of the
+scan paths is needed only where the chain passes from one leaf to the next. OCC controllers and reset synchronizers stay off
 the chains. Wide registers are clock-gated, and each gate's test enable is
 ``scan_en``.
 

@@ -20,23 +20,18 @@ foreach {layer adjustment} {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
 }
 pin_access
 # The run goes on with overflow left, so that the congestion report and the
-# database show where it is; the detailed router is started only without it.
-global_route -congestion_iterations 10 -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt -verbose
+# database show where it is. Three rounds: on this layout ten took 41
+# minutes and left 9,257 tracks of overflow, which the detailed router
+# takes up with the adjustments' spare tracks.
+global_route -congestion_iterations 3 -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary $::env(REPORTS)/5_1_grt
 
-# repair with wires from the global route
-global_route -start_incremental
-repair_design
-# Setup is left as the tree's repair made it: what fails there needs the
-# RTL, and a repair pass at three corners costs more than the router here.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/5_1_grt_congestion_repair.rpt
-global_connect
-estimate_parasitics -global_routing
-report_timing_summary $::env(REPORTS)/5_2_grt_repair
+# No repair here. In incremental mode repair_design had the router re-route
+# the crowded neighbourhood of every repeater it placed
+# (GlobalRouter::updateDirtyRoutes from ensureWireParasitic), and on this
+# layout it ran 30 minutes without ending its first pass. Slew, setup and
+# hold on routed parasitics are repaired on the routed database (make eco).
 
 # antennas
 # ASAP7 has no antenna rules, so this normally finds nothing.

@@ -189,3 +189,13 @@ and DRC need routing.
      - 
      - 
      - *Clock tree on the placement judged by the global router*
+   * - global route, 10 rounds, repair stopped
+     - ``d7a8516`` (flow ``e6937a9``)
+     - global route; incremental repair stopped after 30 minutes
+     - -1,089
+     - -522,251
+     - 
+     - 9,257
+     - not run
+     - 
+     - *Global route of the clock tree on the routability-driven placement*
