@@ -11,14 +11,16 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Placed layout](runs/place-5.png)
+![Layout after the clock tree](runs/cts-3.png)
 
 The design is **not signed off**. The RTL is frozen (below). The flow has
-built the clock tree on the frozen RTL (`runs/cts-2.rst`); global routing of
-that tree left overflow (`runs/route-1.rst`), so there is no detailed route,
-no GDS and no full sign-off run yet. `make signoff` takes the same
-committed files from the tree to GDS, the own checks and the recorded
-sign-off run.
+placed the frozen RTL with routability-driven placement judged by the
+global router (`runs/place-6.rst`), built the clock tree with the scan
+chains stitched along its leaves (`runs/cts-3.rst`) and routed it globally
+with overflow left over two macro columns (`runs/route-3.rst`). Detailed
+routing, GDS and the full sign-off run have not been completed yet.
+`make signoff` takes the same committed files from the tree to GDS, the own
+checks and the recorded sign-off run.
 
 ## RTL freeze
 
@@ -42,18 +44,19 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -243.0 ps at placement | placement of `d7a8516` (`runs/place-5.rst`) |
-| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps at placement | same |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | best -243.0 ps at placement; -422.9 ps with the current routability-driven placement | placement of `d7a8516` (`runs/place-5.rst`); flow `26e64f0` (`runs/place-6.rst`) |
+| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps at placement; -105.8 ps with the current placement | same |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,196 ps, +4,448 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
-| Setup after the clock tree, SS, func | 0 ps | core_clk -176.1 ps, link_clk -151.2 ps (estimated parasitics) | clock tree of `d7a8516` with flow `9b7ca0d` (`runs/cts-2.rst`) |
-| Hold after the clock tree, SS, TT, FF | 0 ps | -24.0 ps, TNS -87 ps, after 23,493 hold cells | same |
-| core_clk insertion, every sink | 280 to 350 ps | 353.7 to 470.7 ps at SS (TT 269.5 to 363.5, FF 220.9 to 317.2) | clock report on the tree of `d7a8516` with flow `9b7ca0d` (`runs/cts-2.rst`) |
-| link_clk insertion | at most 350 ps | 398.0 ps at SS | same |
-| Skew per domain | 80 ps | core_clk 116.9 ps, link_clk 95.3 ps at SS | same |
-| OCC share of insertion | 50 ps | core_clk 92.0 ps, link_clk 84.5 ps at SS | same |
-| SRAM clock pins ahead of their flops | 40 to 60 ps | core_clk -63.5 to 57.1 ps, link_clk -2.4 to 55.0 ps at SS | same |
-| SLVT share | at most 35 % | 14.2 % of 181,010 instances, taps included, after the tree | `make check-slvt` on the clock tree of `d7a8516` (`runs/cts-2.rst`) |
+| Setup after the clock tree, SS, func | 0 ps | core_clk -245.6 ps, link_clk -133.3 ps (estimated parasitics) | clock tree of `d7a8516` with flow `af9cdfb` (`runs/cts-3.rst`) |
+| Setup after global route, SS, func | 0 ps | core_clk -1,089.0 ps, link_clk -286.8 ps before slew repair | global route with flow `e6937a9` (`runs/route-3.rst`) |
+| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 8,385 hold cells (chains along the tree's leaves) | clock tree with flow `af9cdfb` (`runs/cts-3.rst`) |
+| core_clk insertion, every sink | 280 to 350 ps | 401.5 to 520.0 ps at SS (TT 305.0 to 397.7, FF 249.7 to 341.2); best 353.7 to 470.7 in `runs/cts-2.rst` | clock report on the tree with flow `af9cdfb` (`runs/cts-3.rst`) |
+| link_clk insertion | at most 350 ps | 434.2 ps at SS; best 398.0 in `runs/cts-2.rst` | same |
+| Skew per domain | 80 ps | core_clk 118.5 ps, link_clk 104.2 ps at SS | same |
+| OCC share of insertion | 50 ps | core_clk 92.3 ps, link_clk 84.6 ps at SS | same |
+| SRAM clock pins ahead of their flops | 40 to 60 ps | core_clk -63.7 to 62.8 ps, link_clk -69.5 to 55.3 ps at SS | same |
+| SLVT share | at most 35 % | 15.7 % of 168,706 instances, taps included, after the tree | `scripts/slvt_check.sh` on the clock tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | Static IR drop per rail | 3 % | not measured yet | |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `d7a8516` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9412 | bench `workload`, `d7a8516` |
@@ -67,34 +70,42 @@ estimates of the routed result.
 
 ## What is open
 
-- Placed setup slack misses the 5 % window on `core_clk`: -243.0 ps
-  (`runs/place-5.rst`). The worst paths run from the header macro's read
+- Placed setup slack misses the 5 % window on `core_clk`: best -243.0 ps
+  (`runs/place-5.rst`), in six placements, each after an RTL change from
+  the report before it. The worst paths run from the header macro's read
   through the header's SEC-DED correction into the enqueue registers; a
-  register behind the correction would take them apart. `link_clk` meets
-  its aim.
-- The clock report fails at SS: `core_clk` insertion 353.7 to 470.7 ps
-  against 280 to 350, skew 116.9 ps against 80, the OCC 92.0 ps against 50,
-  and some macro clock pins lag their flops (`runs/cts-2.rst`). The tree
+  register behind the correction would take them apart. The current flow
+  places routability-driven, judged by the global router, which costs
+  setup (-422.9 ps on `core_clk`, -105.8 ps on `link_clk`,
+  `runs/place-6.rst`); after the tree the header paths are again the worst
+  (-245.6 ps, `runs/cts-3.rst`).
+- The clock report fails at SS: `core_clk` insertion 401.5 to 520.0 ps
+  against 280 to 350, skew 118.5 ps against 80, the OCC 92.3 ps against 50,
+  `link_clk` up to 434.2 ps, and some macro clock pins lag their flops
+  (`runs/cts-3.rst`; best 353.7 to 470.7 ps in `runs/cts-2.rst`). The tree
   builder balances its gate tree and its register tree with delay buffers
-  at the top, and the register tree has seven levels (`runs/cts-1.rst`).
-  The OCC's share grows once its controller flops hang on the clock port
-  with the SDC's driver.
-- Setup after the clock tree: `core_clk` -176.1 ps, with the same header
-  paths at the top. The worst `link_clk` figure (-151.2 ps) is the bound on
-  `core_rst_n` into the `link_clk` joint-reset synchronizer, which starts
-  from the port budget counted from the tree's mean arrival (442 ps); the
-  bound of that crossing must start at the port, a change to the
-  constraints that the next run takes.
-- Hold repair put 23,493 delay cells (7.6 % of the area) on the scan paths,
-  where one flop drives the next one's scan input directly and the two sit
-  on different branches of the tree. The chains are stitched by position;
-  stitching along the tree's leaves would avoid most of them.
-- Routing, GDS, power, IR drop, DRC, LVS and the full sign-off run have not
-  been made on the full design. Global routing of the tree of
-  `runs/cts-2.rst` did not remove its overflow in 50 congestion rounds and
-  was stopped after 115 minutes (`runs/route-1.rst`); detailed routing was
-  not started. The likely causes are the hold cells, the north pin strip and
-  a tie-high net of 1,369 pins; the congestion map has not been read yet.
+  at the top, the register tree has seven levels (`runs/cts-1.rst`), and
+  the routability-driven placement spreads each gate's registers further.
+  An own trunk is the next attempt.
+- Global routing leaves overflow (9,257 tracks after ten rounds) in two
+  columns over the cell macros 7 and 8 of both banks, where horizontal
+  wires have only M6, and a thinner one over the west macros
+  (`runs/route-3.rst`). The next-cell table of the buffer manager straddles
+  the east columns; holding it in a region below the lower macro row made
+  the placer diverge. A region east of the last macro column, and no M6
+  power straps over the macros (they take about 14 % of M6 there), are the
+  next attempts.
+- With global-route parasitics setup reads -1,089.0 ps on `core_clk` and
+  -286.8 ps on `link_clk`, mostly detoured nets before slew repair. Repair
+  in the router's incremental mode did not end (`runs/route-3.rst`); repair
+  moves to the routed database (`make eco`), which has not been run.
+- Detailed routing, GDS, power, IR drop, DRC, LVS and the full sign-off run
+  have not been completed on the full design.
+- Hold after the tree is met (+10.0 ps) with 8,385 hold cells, now that
+  each chain runs leaf by leaf; hold with routed parasitics is not known.
+- The placement and clock tree of `runs/place-6.rst` and `runs/cts-3.rst`
+  ran at 6 threads in a side folder; the flow's stamps name 8, so a build
+  from scratch places again at 8 threads and may differ in detail.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
 - Five mutants survive the bench. Mutant 99 of the control set (the phase
