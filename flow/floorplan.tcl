@@ -15,6 +15,12 @@ set utilization 0.54
 set margin 2.16
 set site_width 0.054
 set row_height 0.27
+proc gcd {a b} {
+  while {$b} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
 set scan_master [$db findMaster SDFHx1_ASAP7_75t_L]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
@@ -60,8 +66,14 @@ set gap 5.4
 set regfile [$db findMaster fakeregfile_128x64]
 set regfile_width [expr {[$regfile getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile getHeight] / double($dbu)}]
-set upper_y [expr {ceil(($middle + $gap / 2) / $row_height) * $row_height}]
-set lower_y [expr {floor(($middle - $gap / 2 - $regfile_height) / $row_height) * $row_height}]
+# A macro's y is a multiple of both the row height and the M4 pitch
+# (2.16 um), which puts every M4 pin on its west edge on an M4 track. The
+# lower row and the phase tables once sat off that grid, and the detailed
+# router found no path to some of their pins (DRT-0255).
+set m4_pitch 0.048
+set macro_step [expr {$row_height * $m4_pitch / ([gcd [expr {round($row_height * 1000)}] [expr {round($m4_pitch * 1000)}]] / 1000.0)}]
+set upper_y [expr {ceil(($middle + $gap / 2) / $macro_step) * $macro_step}]
+set lower_y [expr {floor(($middle - $gap / 2 - $regfile_height) / $macro_step) * $macro_step}]
 
 proc macro_named {pattern} {
   set found [lmap inst [[ord::get_db_block] getInsts] {
@@ -106,7 +118,7 @@ for {set m 0} {$m < 9} {incr m} {
 # phase tables in the north strip, west end, beside the egress arbiter
 set table [$db findMaster fakeram7_64x28]
 set table_height [expr {[$table getHeight] / double($dbu)}]
-set table_y [expr {floor(($margin + $core_height - $halo - $table_height) / $row_height) * $row_height}]
+set table_y [expr {floor(($margin + $core_height - $halo - $table_height) / $macro_step) * $macro_step}]
 if {$table_y < $upper_y + $regfile_height + 2 * $halo} {
   error "the north strip is too low for the phase tables"
 }

@@ -49,6 +49,35 @@ foreach cell {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 # density south-east and overflowed every horizontal layer there at global
 # route. With the placer's own estimate (RUDY) the cells grew by 0.02 % only,
 # and the run then stalled in the scan step's clock queries.
+# The buffer manager's next-cell table (256 entries of 8 bits, 2,304 flops
+# and clock gates) is held east of the last macro column. Placed freely it
+# spread across the cell macros 7 and 8 of both banks, and its select nets
+# crowded the M6 tracks over them. Held east, a trial placement of the same
+# netlist measured -114.0 ps on core_clk and +4.8 ps on link_clk against
+# -422.9 ps and -105.8 ps, with a like overflow at global route.
+set macro_east 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set macro_east [expr {max($macro_east, [[$inst getBBox] xMax])}]
+  }
+}
+set core [$block getCoreArea]
+set table_region [odb::dbRegion_create $block next_cell_table]
+$table_region setRegionType INCLUSIVE
+odb::dbBox_create $table_region [expr {$macro_east + 2 * $dbu}] [$core yMin] [$core xMax] [$core yMax]
+set table_group [odb::dbGroup_create $table_region next_cell_table]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match buffer_manager.g_next* [$inst getName]]} {
+    $table_group addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "no cell of the next-cell table found"
+}
+puts "next-cell table: $members cells east of x = [expr {($macro_east + 2 * $dbu) / double($dbu)}] um"
+
 set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
