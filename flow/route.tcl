@@ -10,8 +10,8 @@ source $platform/setRC.tcl
 # pins from M2. It stops after 20 rounds, a third of its default: at this size a
 # round over a crowded layout takes minutes, and what is left is reported
 # and judged at sign-off.
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 \
-  -droute_end_iter 20 \
+set_routing_layers -signal M2-M7 -clock M5-M7
+set route_args [list -verbose 1 -droute_end_iter 20 \
   -output_drc $::env(REPORTS)/5_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {

@@ -199,3 +199,13 @@ and DRC need routing.
      - not run
      - 
      - *Global route of the clock tree on the routability-driven placement*
+   * - global route, 3 rounds; detailed route stopped
+     - ``d7a8516`` (flow ``1cfb509``)
+     - detailed route stopped in its first round (DRT-0255, off-track macro pins)
+     - -362
+     - -257,957
+     - 
+     - 18,901
+     - not reached
+     - 
+     - *Global route in three rounds and the first detailed route*
