@@ -2,7 +2,7 @@ Global route in three rounds and the first detailed route
 =========================================================
 
 The stages ``make grt`` (flow ``1cfb509``) and ``make route`` (flow
-``505789d``'s ``flow/route.tcl``) on *Clock tree on the placement judged by
+``4d4a59e``) on *Clock tree on the placement judged by
 the global router* (RTL ``d7a8516``), at 12 threads.
 
 Global route: pin access (about 20 minutes), three congestion rounds

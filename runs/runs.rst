@@ -209,3 +209,13 @@ and DRC need routing.
      - not reached
      - 
      - *Global route in three rounds and the first detailed route*
+   * - trial: next-cell table east of the macros
+     - ``d7a8516`` (flow ``26e64f0`` with a region)
+     - detailed placement, 10 passes
+     - -114
+     - -9,529
+     - 
+     - 5,783 (3 rounds)
+     - not run
+     - 
+     - *Trial: next-cell table held east of the macros*
