@@ -17,10 +17,14 @@ The design is **not signed off**. The RTL is frozen (below). The flow has
 placed the frozen RTL with routability-driven placement judged by the
 global router (`runs/place-6.rst`), built the clock tree with the scan
 chains stitched along its leaves (`runs/cts-3.rst`) and routed it globally
-with overflow left over two macro columns (`runs/route-3.rst`). Detailed
-routing, GDS and the full sign-off run have not been completed yet.
-`make signoff` takes the same committed files from the tree to GDS, the own
-checks and the recorded sign-off run.
+(`runs/route-3.rst`, `runs/route-4.rst`). The detailed router stopped in its
+first round on pins of the lower macro row, which lay off the M4 track grid
+(`runs/route-4.rst`); the floorplan now puts every macro on that grid, and
+the placement holds the next-cell table east of the macros
+(`runs/place-7.rst`), so the flow runs again from the floorplan. There is
+no detailed route, GDS or full sign-off run yet. `make signoff` takes the
+same committed files from the tree to GDS, the own checks and the recorded
+sign-off run.
 
 ## RTL freeze
 
@@ -44,12 +48,12 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | best -243.0 ps at placement; -422.9 ps with the current routability-driven placement | placement of `d7a8516` (`runs/place-5.rst`); flow `26e64f0` (`runs/place-6.rst`) |
-| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps at placement; -105.8 ps with the current placement | same |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -243.0 ps in func and capture, placed on wire length; -422.9 ps with routability-driven placement; -114.0 ps in func with the next-cell table held east (trial, capture not timed) | `runs/place-5.rst`; `runs/place-6.rst`; `runs/place-7.rst` |
+| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps; -105.8 ps; +4.8 ps in func (trial) | same |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,196 ps, +4,448 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
 | Setup after the clock tree, SS, func | 0 ps | core_clk -245.6 ps, link_clk -133.3 ps (estimated parasitics) | clock tree of `d7a8516` with flow `af9cdfb` (`runs/cts-3.rst`) |
-| Setup after global route, SS, func | 0 ps | core_clk -1,089.0 ps, link_clk -286.8 ps before slew repair | global route with flow `e6937a9` (`runs/route-3.rst`) |
+| Setup after global route, SS, func | 0 ps | core_clk -362.1 ps, link_clk -199.7 ps, no repair (three rounds); -1,089.0 ps after ten rounds | flow `1cfb509` (`runs/route-4.rst`); flow `e6937a9` (`runs/route-3.rst`) |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 8,385 hold cells (chains along the tree's leaves) | clock tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | core_clk insertion, every sink | 280 to 350 ps | 401.5 to 520.0 ps at SS (TT 305.0 to 397.7, FF 249.7 to 341.2); best 353.7 to 470.7 in `runs/cts-2.rst` | clock report on the tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | link_clk insertion | at most 350 ps | 434.2 ps at SS; best 398.0 in `runs/cts-2.rst` | same |
@@ -70,15 +74,17 @@ estimates of the routed result.
 
 ## What is open
 
-- Placed setup slack misses the 5 % window on `core_clk`: best -243.0 ps
-  (`runs/place-5.rst`), in six placements, each after an RTL change from
-  the report before it. The worst paths run from the header macro's read
-  through the header's SEC-DED correction into the enqueue registers; a
-  register behind the correction would take them apart. The current flow
-  places routability-driven, judged by the global router, which costs
-  setup (-422.9 ps on `core_clk`, -105.8 ps on `link_clk`,
-  `runs/place-6.rst`); after the tree the header paths are again the worst
-  (-245.6 ps, `runs/cts-3.rst`).
+- Placed setup slack misses the 5 % window on `core_clk`: -243.0 ps in
+  func and capture (`runs/place-5.rst`) after six placements, each after an
+  RTL change from the report before it, and -114.0 ps in func in a trial
+  with the next-cell table held east of the macros (`runs/place-7.rst`),
+  which the flow now does; capture was not timed on that trial. The worst
+  paths run from the header macro's read through the header's SEC-DED
+  correction into the enqueue registers; a register behind the correction
+  would take them apart. Routability-driven placement judged by the global
+  router, without the table's region, cost setup (-422.9 ps on
+  `core_clk`, `runs/place-6.rst`); after the tree the header paths are
+  again the worst (-245.6 ps, `runs/cts-3.rst`).
 - The clock report fails at SS: `core_clk` insertion 401.5 to 520.0 ps
   against 280 to 350, skew 118.5 ps against 80, the OCC 92.3 ps against 50,
   `link_clk` up to 434.2 ps, and some macro clock pins lag their flops
@@ -87,19 +93,22 @@ estimates of the routed result.
   at the top, the register tree has seven levels (`runs/cts-1.rst`), and
   the routability-driven placement spreads each gate's registers further.
   An own trunk is the next attempt.
-- Global routing leaves overflow (9,257 tracks after ten rounds) in two
-  columns over the cell macros 7 and 8 of both banks, where horizontal
-  wires have only M6, and a thinner one over the west macros
-  (`runs/route-3.rst`). The next-cell table of the buffer manager straddles
-  the east columns; holding it in a region below the lower macro row made
-  the placer diverge. A region east of the last macro column, and no M6
-  power straps over the macros (they take about 14 % of M6 there), are the
-  next attempts.
-- With global-route parasitics setup reads -1,089.0 ps on `core_clk` and
-  -286.8 ps on `link_clk`, mostly detoured nets before slew repair. Repair
-  in the router's incremental mode did not end (`runs/route-3.rst`); repair
-  moves to the routed database (`make eco`), which has not been run.
-- Detailed routing, GDS, power, IR drop, DRC, LVS and the full sign-off run
+- Global routing leaves overflow (9,257 tracks after ten rounds, 18,901
+  after three) in two columns over the cell macros 7 and 8 of both banks,
+  where horizontal wires have only M6, and a thinner one over the west
+  macros (`runs/route-3.rst`, `runs/route-4.rst`). With the next-cell table
+  held east of the macros the west column goes and the east ones stay
+  (`runs/place-7.rst`). Taking the M6 power straps off the macros (about
+  14 % of M6 there) is the next attempt.
+- With global-route parasitics setup reads -362.1 ps on `core_clk` and
+  -199.7 ps on `link_clk` after three rounds. Repair in the router's
+  incremental mode did not end (`runs/route-3.rst`); repair moves to the
+  routed database (`make eco`), which has not been run.
+- The detailed router stopped in its first round with `DRT-0255` on 17
+  nets to west-edge pins of the lower macro row, all of whose pins lay off
+  the M4 track grid (`runs/route-4.rst`). The floorplan now places every
+  macro on a 2.16 um grid; the flow has not yet been run through it.
+  Detailed routing, GDS, power, IR drop, DRC, LVS and the full sign-off run
   have not been completed on the full design.
 - Hold after the tree is met (+10.0 ps) with 8,385 hold cells, now that
   each chain runs leaf by leaf; hold with routed parasitics is not known.
