@@ -126,13 +126,15 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm [get_property $pin lib_pin_name]]
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
+    # nets take a suffix of their own: a net and an instance of one name
+    # make a netlist that Verilog tools refuse
     set name "[$net getName]_macros"
-    set branch [$block findNet $name]
+    set branch [$block findNet "${name}_net"]
     if {$branch eq "NULL"} {
       set head [odb::dbInst_create $block $head_master $name]
       $head setLocation {*}[[[driver_of $net] getInst] getLocation]
       $head setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block $name]
+      set branch [odb::dbNet_create $block "${name}_net"]
       $branch setSigType CLOCK
       [$head findITerm Y] connect $branch
       dict set branches $name [list $net {}]
@@ -149,7 +151,7 @@ foreach inst [$block getInsts] {
     }
     $tap setLocation $x [$pin_box yMin]
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block $tap_name]
+    set tap_net [odb::dbNet_create $block "${tap_name}_net"]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     [$tap findITerm A] connect $branch
@@ -369,7 +371,7 @@ proc to_slvt {insts} {
 }
 
 dict for {name branch} $branches {
-  set net [$block findNet $name]
+  set net [$block findNet "${name}_net"]
   to_slvt [list [[driver_of $net] getInst] {*}[lindex [tree_walk $net] 1]]
 }
 set ceiling 345.0
