@@ -66,7 +66,7 @@ estimates of the routed result.
 | Receive throughput | at least 0.93 beats per core cycle | 0.9412 | bench `workload`, `d7a8516` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.999 | bench `workload`, `d7a8516` |
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
-| Scan shift through all 16 chains | pass | pass: 32,894 scan flops, chains of 131 to 2,334 | `make check-scan` on the placed netlist of `1331568` |
+| Scan shift through all 16 chains | pass | pass: 33,304 scan flops, chains of 131 to 2,375, ordered along the tree's leaves | `scripts/scan_check.sh` on the netlist of the tree of `runs/cts-3.rst`, written with the net names of flow `207a942` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
 | Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` at `10ee6bf`; coverage at `f49de8a` |
 | Gate-level bench on the synthesized netlist | pass | pass from every start | `signoff --only gatesim`, `d7a8516` |
