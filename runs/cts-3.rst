@@ -66,3 +66,15 @@ The tree is later than that of *Clock tree of the frozen RTL* (``core_clk``
 placement spreads the registers of each gate further, and the register
 trees below the gates grew. Insertion, skew, OCC share and macro lead fail
 at SS in both at-speed domains, as before.
+
+The scan-shift check (``scripts/scan_check.sh``) on this database's
+netlist first failed to compile: the stage had given each macro branch head
+and each macro clock tap an instance and a net of one name, which Icarus
+refuses. With those 46 nets renamed as flow ``207a942`` now names them, it
+passed::
+
+    scan: chain lengths 131 2375 2375 2375 2375 2375 2375 2375 2375 2375 2375 1885 1884 1885 1884 1885
+    PASS scan: 16 chains shift a 64-bit pattern, 33304 scan flops in chains
+
+The floorplan check (``scripts/check_floorplan.tcl``) passes on it, with
+all 33,304 scan flops on the 16 chains.
