@@ -219,3 +219,13 @@ and DRC need routing.
      - not run
      - 
      - *Trial: next-cell table held east of the macros*
+   * - macros on the track grid, next-cell table east
+     - ``d7a8516`` (flow ``505789d``)
+     - detailed placement, 10 passes
+     - -98
+     - -5,397
+     - 
+     - 
+     - not run
+     - 149,602
+     - *Placement with the macros on the track grid and the next-cell table east*

@@ -21,8 +21,9 @@ chains stitched along its leaves (`runs/cts-3.rst`) and routed it globally
 first round on pins of the lower macro row, which lay off the M4 track grid
 (`runs/route-4.rst`); the floorplan now puts every macro on that grid, and
 the placement holds the next-cell table east of the macros
-(`runs/place-7.rst`), so the flow runs again from the floorplan. There is
-no detailed route, GDS or full sign-off run yet. `make signoff` takes the
+(`runs/place-7.rst`). The flow has placed again from the floorplan with
+both (`runs/place-8.rst`: `core_clk` -98.0 ps, `link_clk` +60.2 ps); its
+clock tree, routes, GDS and the full sign-off run are still to come. `make signoff` takes the
 same committed files from the tree to GDS, the own checks and the recorded
 sign-off run.
 
@@ -48,8 +49,8 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -243.0 ps in func and capture, placed on wire length; -422.9 ps with routability-driven placement; -114.0 ps in func with the next-cell table held east (trial, capture not timed) | `runs/place-5.rst`; `runs/place-6.rst`; `runs/place-7.rst` |
-| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | -26.9 ps; -105.8 ps; +4.8 ps in func (trial) | same |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -98.0 ps in func and capture (current flow); earlier -243.0 ps placed on wire length, -422.9 ps routability-driven without the table's region | flow `505789d` (`runs/place-8.rst`); `runs/place-5.rst`; `runs/place-6.rst` |
+| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +60.2 ps func, +86.7 ps capture (current flow) | flow `505789d` (`runs/place-8.rst`) |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,196 ps, +4,448 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
 | Setup after the clock tree, SS, func | 0 ps | core_clk -245.6 ps, link_clk -133.3 ps (estimated parasitics) | clock tree of `d7a8516` with flow `af9cdfb` (`runs/cts-3.rst`) |
@@ -74,11 +75,11 @@ estimates of the routed result.
 
 ## What is open
 
-- Placed setup slack misses the 5 % window on `core_clk`: -243.0 ps in
-  func and capture (`runs/place-5.rst`) after six placements, each after an
-  RTL change from the report before it, and -114.0 ps in func in a trial
-  with the next-cell table held east of the macros (`runs/place-7.rst`),
-  which the flow now does; capture was not timed on that trial. The worst
+- Placed setup slack misses the 5 % window on `core_clk`: -98.0 ps in
+  func and capture with the current flow (`runs/place-8.rst`), 51 ps
+  outside the -47 ps aim, after seven placements (`runs/place-5.rst`:
+  -243.0 ps; the trial `runs/place-7.rst`: -114.0 ps). `link_clk` meets
+  its aim (+60.2 ps). The worst
   paths run from the header macro's read through the header's SEC-DED
   correction into the enqueue registers; a register behind the correction
   would take them apart. Routability-driven placement judged by the global
@@ -107,7 +108,8 @@ estimates of the routed result.
 - The detailed router stopped in its first round with `DRT-0255` on 17
   nets to west-edge pins of the lower macro row, all of whose pins lay off
   the M4 track grid (`runs/route-4.rst`). The floorplan now places every
-  macro on a 2.16 um grid; the flow has not yet been run through it.
+  macro on a 2.16 um grid; the flow has been run through placement with it
+  (`runs/place-8.rst`), not yet through routing.
   Detailed routing, GDS, power, IR drop, DRC, LVS and the full sign-off run
   have not been completed on the full design.
 - Hold after the tree is met (+10.0 ps) with 8,385 hold cells, now that
