@@ -11,7 +11,7 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Layout after the clock tree](runs/cts-3.png)
+![Layout after placement, current flow](runs/place-8.png)
 
 The design is **not signed off**. The RTL is frozen (below). The flow has
 placed the frozen RTL with routability-driven placement judged by the
