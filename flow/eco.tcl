@@ -38,6 +38,7 @@ foreach net [$block getNets] {
   set pins([$net getName]) [net_pins $net]
 }
 
+source [file join [file dirname [info script]] layers.tcl]
 global_route -start_incremental
 repair_timing -setup -setup_margin 5 -max_passes 10
 repair_timing -hold -hold_margin 10
@@ -93,8 +94,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/7_eco_cong
 # A detailed route after an ECO can stop on a pin without access (DRT-1231)
 # of a net that was not touched. Every signal wire then goes, the guides
 # stay, and the route runs again.
-set route_args [list -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1 \
-  -output_drc $::env(REPORTS)/7_eco_drc.rpt]
+set route_args [list -verbose 1 -output_drc $::env(REPORTS)/7_eco_drc.rpt]
 if {[catch {detailed_route {*}$route_args} message]} {
   puts "detailed route stopped: $message"
   foreach net [$block getNets] {
