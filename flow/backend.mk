@@ -103,19 +103,24 @@ $(REPORTS)/clock_report.txt: $(STAMPS)/clock_report
 .PHONY: cts grt route finish gds views eco clock-report
 
 # sign-off: the layout from scratch, the project's own checks on the final
-# netlist and database, then the sign-off run, recorded in runs/signoff.csv
+# netlist and database beside the sign-off run, recorded in runs/signoff.csv
 # Every step runs even when an earlier one fails; the target fails if any did.
 FINAL_CHECKS = OCC_NETLIST=$(BUILD)/6_final.v RESET_NETLIST=$(BUILD)/6_final.v \
   SCAN_NETLIST=$(BUILD)/6_final.v SLVT_DESIGN=$(BUILD)/6_final.v
 
 signoff: gds macro-views
 	@status=0; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory check-own $(FINAL_CHECKS) || status=1; \
-	ODB=$(BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
-	  > $(LOGS)/check_floorplan_final.log 2>&1 || status=1; \
-	cat $(LOGS)/check_floorplan_final.log; \
+	{ own=0; \
+	  $(MAKE) --no-print-directory clock-report || own=1; \
+	  $(MAKE) --no-print-directory check-own $(FINAL_CHECKS) || own=1; \
+	  ODB=$(BUILD)/6_final.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	    > $(LOGS)/check_floorplan_final.log 2>&1 || own=1; \
+	  cat $(LOGS)/check_floorplan_final.log; \
+	  exit $$own; } > $(LOGS)/own_checks.log 2>&1 & \
+	own_pid=$$!; \
 	signoff run signoff/$(TOP).toml --record || status=1; \
+	wait $$own_pid || status=1; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 .PHONY: signoff
