@@ -229,3 +229,13 @@ and DRC need routing.
      - not run
      - 149,602
      - *Placement with the macros on the track grid and the next-cell table east*
+   * - probe: upper-layer derates of the global router
+     - ``d7a8516`` (flow ``505789d`` placement)
+     - global route only, no pin access, no clock tree
+     - 
+     - 
+     - 
+     - 221 (10 rounds, M5-M7 at 0.05)
+     - not run
+     - 
+     - *Global-route derates on the upper layers*
