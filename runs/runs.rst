@@ -239,3 +239,13 @@ and DRC need routing.
      - not run
      - 
      - *Global-route derates on the upper layers*
+   * - clock tree on the macros-on-grid placement
+     - ``d7a8516`` (flow ``1ebc731``)
+     - clock tree, setup and hold repair
+     - -80
+     - -10,267
+     - +10.0
+     - 
+     - 
+     - 155,282
+     - *Clock tree on the placement with the macros on the track grid*
