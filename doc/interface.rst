@@ -335,7 +335,13 @@ and travel unchanged to the transmitting slice, which corrects the data.
 
 A receiving egress takes a beat only when valid is set and the destination
 equals its own slice number. A beat with another destination is ignored
-whatever its vc and tag.
+whatever its vc and tag. The egress knows the class of a TLP from its
+request and does not read the class field of the beat.
+
+The ingress forwards only whole TLPs and ends a TLP that it stops early
+without its last beat (see Resets). It therefore always drives the error
+bit 0. The egress still nullifies a TLP whose last beat has the error bit
+set.
 
 SEC-DED code
 ~~~~~~~~~~~~

@@ -215,12 +215,21 @@ Clocks and modes
      - every flop in shift through each OCC and the ``cfg_clk``
        multiplexer, the ``cfg_clk`` flops in capture
 
-The three functional clocks are asynchronous to one another. Apart from the
-register port handshakes, every crossing carries a Gray-coded pointer or
-count, which moves by at most one step per source cycle. No crossing
-pointer or count is reset by one side alone. The modes are selected by case
-analysis on two ports, so exactly one clock passes each multiplexer and no
-generated clocks are needed.
+The three functional clocks are asynchronous to one another. Every crossing
+takes one of these forms:
+
+- a Gray-coded pointer or count, which moves by at most one step per source
+  cycle (free lists, handover, credit counts)
+- a level handshake (register port, flow-control request and acknowledge)
+- data held stable and read under a synchronized qualifier (free-list rows,
+  register data and answers, the infinite-credit flags with their valid bit)
+- the buffer's record and next-cell tables, which are written before the
+  pointer that makes an entry visible is passed across (see *Delphos-VCA
+  units*, section Buffer)
+
+No crossing pointer or count is reset by one side alone. The modes are
+selected by case analysis on two ports, so exactly one clock passes each
+multiplexer and no generated clocks are needed.
 
 .. list-table::
    :header-rows: 1

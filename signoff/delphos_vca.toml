@@ -89,6 +89,150 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
+# pointers and counts
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "buffer_manager.free_cells0.write_gray",
+  "buffer_manager.free_cells1.write_gray",
+  "buffer_manager.free_headers.write_gray",
+  "buffer_manager.handover.write_gray",
+]
+reason = "Gray write pointers of the free cell lists, the free header list and the handover FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "buffer_manager.g_vc[*].g_class[*].header_cross.gray_sync.d",
+  "buffer_manager.g_vc[*].g_class[*].data_cross.cross_four.gray_sync.d",
+  "buffer_manager.g_vc[*].g_class[*].data_cross.cross_one.gray_sync.d",
+]
+reason = "Gray counts of the freed receive credits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "egress_arbiter.pool_cross[*].header_cross.gray_sync.d",
+  "egress_arbiter.pool_cross[*].data4_cross.gray_sync.d",
+  "egress_arbiter.pool_cross[*].data1_cross.gray_sync.d",
+]
+reason = "Gray counts of the link-partner credit limits"
+
+# level handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["egress_arbiter.limits.fc_request", "egress_arbiter.acknowledge_sync.d"]
+reason = "request and acknowledge levels of the flow-control initialisation"
+
+[[crossing]]
+scheme = "synchroniser"
+from = [
+  "reg_port.core_req_level",
+  "reg_port.link_req_level",
+  "reg_port.core_ack",
+  "reg_port.link_ack",
+]
+reason = "request and acknowledge levels of the register port's four-phase handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["egress_arbiter.infinite_hold", "egress_arbiter.infinite_hold_valid"]
+reason = "Infinite-credit flags are held from the first rx_fc_valid cycle, and their valid bit rises two link_clk cycles later through the same synchronizer."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset_fanout.g_copy[0].copy", "clock_reset.link_reset_sync.sync_stage2"]
+to = ["reg_port.domain_reset_cross.sync_stage1"]
+reason = "core_reset and link_reset seen on the cfg_clk side as core_in_reset and link_in_reset"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n", "cfg_rst_n"]
+reason = "Each reset port asserts at once and is released through reset_sync. The joint synchronizers take the OR of core_rst_n and link_rst_n."
+
+# held words
+[[crossing]]
+scheme = "qualified"
+from = [
+  "buffer_manager.free_cells0.g_row[*].row_value",
+  "buffer_manager.free_cells1.g_row[*].row_value",
+  "buffer_manager.free_headers.g_row[*].row_value",
+  "buffer_manager.handover.g_row[*].row_value",
+]
+reason = "FIFO rows, loaded into the head only after the synchronized Gray write pointer has passed them"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "reg_port.core_side.held_write",
+  "reg_port.core_side.held_addr",
+  "reg_port.core_side.held_wdata",
+]
+reason = "held request data, stable while the request level is up"
+
+[[crossing]]
+scheme = "qualified"
+from = [
+  "reg_port.core_answer_rdata",
+  "reg_port.core_answer_err",
+  "reg_port.link_answer_rdata",
+  "reg_port.link_answer_err",
+]
+reason = "held answer, loaded at the edge that raises the acknowledge level"
+
+# tables read by header and cell number
+[[crossing]]
+scheme = "other"
+from = ["buffer_manager.g_record[*].record"]
+reason = "A release record is written at the link_clk edge that pushes its header number into the handover FIFO, so it is stable before the number crosses through the Gray write pointer. It stays stable until the core side frees the number (Delphos-VCA units, section Buffer)."
+
+[[crossing]]
+scheme = "other"
+from = ["buffer_manager.g_next[*].next_cell"]
+reason = "The next-cell entries of a TLP are written two link_clk cycles before its header number is pushed into the handover FIFO, and the core side reads them only for TLPs whose number has crossed through the Gray write pointer (Delphos-VCA units, section Buffer)."
+
+# reserved and unused port bits
+[[allow]]
+what = "constant_output"
+names = [
+  "xbar_out_beat[595]", "xbar_out_beat[596]", "xbar_out_beat[597]", "xbar_out_beat[598]",
+  "xbar_out_beat[599]", "xbar_out_beat[600]", "xbar_out_beat[601]", "xbar_out_beat[602]",
+  "xbar_out_beat[603]", "xbar_out_beat[604]", "xbar_out_beat[605]", "xbar_out_beat[606]",
+  "xbar_out_beat[607]",
+]
+reason = "reserved bits of the crossbar beat, driven 0"
+
+[[allow]]
+what = "constant_output"
+names = ["xbar_out_beat[594]"]
+reason = "The ingress sends only whole TLPs and ends one that it stops early without its last beat. It never sets the error bit."
+
+[[allow]]
+what = "constant_output"
+names = ["xbar_req_out[9]"]
+reason = "upper tag bit of the request, because tags run from 0 to 1 at PENDING_ENTRIES = 2"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "byte address bits below the word, which the register port ignores"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "xbar_in*_beat[595]", "xbar_in*_beat[596]", "xbar_in*_beat[597]", "xbar_in*_beat[598]",
+  "xbar_in*_beat[599]", "xbar_in*_beat[600]", "xbar_in*_beat[601]", "xbar_in*_beat[602]",
+  "xbar_in*_beat[603]", "xbar_in*_beat[604]", "xbar_in*_beat[605]", "xbar_in*_beat[606]",
+  "xbar_in*_beat[607]",
+]
+reason = "reserved bits of the neighbours' beats, ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["xbar_in*_beat[580]", "xbar_in*_beat[581]"]
+reason = "The egress takes a TLP's class from its request, so the class field of a neighbour's beat is not read."
+
 # bumps over the M9 straps, three points along each
 [power.sources]
 VDD = [
