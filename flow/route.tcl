@@ -7,11 +7,11 @@ source $platform/setRC.tcl
 
 # detailed route
 # Signals on M2 to M7, as in global route; the router reaches the cells' M1
-# pins from M2. It stops after 20 rounds, a third of its default: at this size a
-# round over a crowded layout takes minutes, and what is left is reported
+# pins from M2. It stops after 10 rounds, a sixth of its default: at this
+# size the first rounds take half an hour each, and what is left is reported
 # and judged at sign-off.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set route_args [list -verbose 1 -droute_end_iter 20 \
+set route_args [list -verbose 1 -droute_end_iter 10 \
   -output_drc $::env(REPORTS)/5_route_drc.rpt -drc_report_iter_step 5]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
