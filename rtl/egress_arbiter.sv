@@ -229,17 +229,31 @@ module egress_arbiter #(
   end
 
   // outcome of the offer in cycle 4
+  // The offered neighbour is decoded a cycle early and all four inputs are
+  // checked at once, so that the select is the last gate before the lapse
+  // fans out to the credit pools and the next offer.
   logic [1:0] outcome_neighbour;
+  logic [3:0] outcome_select;
+  logic [3:0] beat_match;
   logic       match;
   logic       accept;
 
   assign outcome_neighbour = stage_neighbour[4];
-  assign match = ready[outcome_neighbour]
-              && beat_valid[outcome_neighbour]
-              && beat_sop[outcome_neighbour]
-              && (beat_source[outcome_neighbour] == neighbour_slice[outcome_neighbour])
-              && (beat_vc[outcome_neighbour] == stage_vc[4])
-              && (beat_tag[outcome_neighbour] == stage_tag[4]);
+
+  always_ff @(posedge clk) begin
+    outcome_select <= 4'd1 << stage_neighbour[3];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : input_check
+    assign beat_match[k] = ready[k]
+                        && beat_valid[k]
+                        && beat_sop[k]
+                        && (beat_source[k] == neighbour_slice[k])
+                        && (beat_vc[k] == stage_vc[4])
+                        && (beat_tag[k] == stage_tag[4]);
+  end
+
+  assign match = (outcome_select & beat_match) != 4'd0;
   assign accept = stage_valid[4] && match;
   assign lapse = stage_valid[4] && !match;
 

@@ -27,6 +27,16 @@ module header_check (
 
   logic         read_valid;
   logic [6:0]   read_hdr;
+  logic         decoded_valid;
+  logic [6:0]   decoded_hdr;
+  logic         decoded_forward;
+  logic         decoded_single;
+  logic         decoded_double;
+  logic [2:0]   decoded_destination;
+  logic         decoded_vc;
+  logic [1:0]   decoded_class;
+  logic         decoded_ro;
+  logic [3:0]   decoded_dwords;
   logic         route_valid;
   logic         route_keep;
   logic [6:0]   route_hdr;
@@ -35,15 +45,11 @@ module header_check (
   logic [3:0]   route_dwords;
 
   logic [1:0]   kinds [128];
-  logic [1:0]   kind;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [56:0]  fields;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [2:0]   single_error;
   logic [2:0]   double_error;
-  logic [2:0]   destination;
-  logic         vc;
-  logic [1:0]   class_code;
   logic [1:0]   neighbour;
   logic         destination_ok;
   logic         keep;
@@ -51,7 +57,7 @@ module header_check (
 
   // handover
   // A pop needs room in the discard fifo for this TLP and for each one still in the pipeline.
-  assign in_flight = {2'b00, read_valid} + {2'b00, route_valid};
+  assign in_flight = {2'b00, read_valid} + {2'b00, decoded_valid} + {2'b00, route_valid};
   assign tlp_pop = tlp_valid & enable & ~rst & (discard_room > in_flight);
   assign hdr_rd_en = tlp_pop;
   assign hdr_rd_addr = tlp_hdr;
@@ -89,23 +95,39 @@ module header_check (
   for (genvar h = 0; h < 128; h++) begin : g_kind
     assign kinds[h] = release_kinds[2*h +: 2];
   end
-  assign kind = kinds[read_hdr];
+
+  // corrected fields
+  // The header macro's clock-to-output and the correction take most of a
+  // cycle, so the fields are registered here and routed in the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded_valid <= 1'b0;
+    end else begin
+      decoded_valid <= read_valid;
+    end
+    decoded_hdr <= read_hdr;
+    decoded_forward <= kinds[read_hdr] == 2'd0;
+    decoded_single <= |single_error;
+    decoded_double <= |double_error;
+    decoded_destination <= fields[16:14];
+    decoded_vc <= fields[17];
+    decoded_class <= fields[19:18];
+    decoded_ro <= fields[20];
+    decoded_dwords <= fields[42:39];
+  end
 
   // routing
-  assign destination = fields[16:14];
-  assign vc = fields[17];
-  assign class_code = fields[19:18];
-
   always_comb begin
-    if (destination < own_slice) begin
-      neighbour = destination[1:0];
+    if (decoded_destination < own_slice) begin
+      neighbour = decoded_destination[1:0];
     end else begin
-      neighbour = 2'(destination - 3'd1);
+      neighbour = 2'(decoded_destination - 3'd1);
     end
   end
 
-  assign destination_ok = (destination != own_slice) & (destination <= 3'd4) & (class_code != 2'd3);
-  assign keep = (kind == 2'd0) & ~|double_error & destination_ok & ready[neighbour];
+  assign destination_ok = (decoded_destination != own_slice) & (decoded_destination <= 3'd4)
+                        & (decoded_class != 2'd3);
+  assign keep = decoded_forward & ~decoded_double & destination_ok & ready[neighbour];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -113,15 +135,15 @@ module header_check (
       corrected <= 1'b0;
       uncorrectable <= 1'b0;
     end else begin
-      route_valid <= read_valid;
-      corrected <= read_valid & (kind == 2'd0) & |single_error & ~|double_error;
-      uncorrectable <= read_valid & (kind == 2'd0) & |double_error;
+      route_valid <= decoded_valid;
+      corrected <= decoded_valid & decoded_forward & decoded_single & ~decoded_double;
+      uncorrectable <= decoded_valid & decoded_forward & decoded_double;
     end
     route_keep <= keep;
-    route_hdr <= read_hdr;
-    route_queue <= 5'({neighbour, vc}) * 5'd3 + 5'(class_code);
-    route_ro <= fields[20];
-    route_dwords <= fields[42:39];
+    route_hdr <= decoded_hdr;
+    route_queue <= 5'({neighbour, decoded_vc}) * 5'd3 + 5'(decoded_class);
+    route_ro <= decoded_ro;
+    route_dwords <= decoded_dwords;
   end
 
   assign enqueue_valid = route_valid & route_keep;
