@@ -15,6 +15,7 @@
     "rtl/ingress_buffer.sv",
     "rtl/ingress_entries.sv",
     "rtl/next_cell_lookup.sv",
+    "rtl/next_cell_select.sv",
     "rtl/link_registers.sv",
     "rtl/mirror_queue.sv",
     "rtl/occ.sv",

@@ -587,20 +587,37 @@ module egress_arbiter #(
     column_vc <= accept ? stage_vc[4] : stream_vc;
   end
 
-  // the last beat reaches the transmit register two cycles later, where a
-  // double error nullifies the tlp, so the charge waits for tx_err
+  // charge of the last beat
+  // The last beat reaches the transmit register two cycles later, where a double
+  // error nullifies the tlp. The charge is made a cycle after the beat leaves, from
+  // a register of tx_err, so that tx_err drives only its pin and can sit beside the
+  // gather of the eight words' double-error flags rather than among the pools.
   logic       ending;
   logic       ending_vc;
   logic [1:0] ending_class;
   logic [5:0] ending_need;
+  logic       ended;
+  logic       ended_vc;
+  logic [1:0] ended_class;
+  logic [5:0] ended_need;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ending <= 1'b0;
-      consume_valid <= 1'b0;
+      ended <= 1'b0;
     end else begin
       ending <= beat_end;
-      consume_valid <= ending;
+      ended <= ending;
+    end
+  end
+
+  // The charge takes the joint reset only, because a beat on the port in the
+  // first cycle of a core reset has left and must still be charged.
+  always_ff @(posedge clk) begin
+    if (joint_rst) begin
+      consume_valid <= 1'b0;
+    end else begin
+      consume_valid <= ended;
     end
   end
 
@@ -608,11 +625,13 @@ module egress_arbiter #(
     ending_vc <= accept ? stage_vc[4] : stream_vc;
     ending_class <= accept ? stage_class[4] : stream_class;
     ending_need <= accept ? stage_need[4] : stream_need;
-    consume_vc <= ending_vc;
-    consume_class <= ending_class;
-    consume_need <= ending_need;
+    ended_vc <= ending_vc;
+    ended_class <= ending_class;
+    ended_need <= ending_need;
+    consume_vc <= ended_vc;
+    consume_class <= ended_class;
+    consume_need <= ended_need;
+    consume_refund <= tx_end_error;
   end
-
-  assign consume_refund = tx_end_error;
 
 endmodule

@@ -66,6 +66,7 @@ module ingress_entries #(
   logic [P-1:0] older [ENTRIES];
 
   logic [ENTRIES-1:0] load_here;
+  logic [ENTRIES-1:0] record_here;
   logic [ENTRIES-1:0] second_here;
   logic [ENTRIES-1:0] third_here;
   logic [ENTRIES-1:0] unsent;
@@ -87,6 +88,8 @@ module ingress_entries #(
 
   logic [17:0] records [128];
   logic [17:0] record;
+  logic [3:0]  load_beats;
+  logic [5:0]  load_credits;
   logic        lookup_valid;
   logic [ENTRY_BITS-1:0] lookup_entry;
   logic        second_valid;
@@ -103,7 +106,17 @@ module ingress_entries #(
   end
 
   // fields from the release record
+  // The beats and credits are registered and reach the entry a cycle after the
+  // load, because the select of one record in 128 and the spread to every entry
+  // do not fit one cycle together. Nothing reads them before the entry is held,
+  // two cycles later at the earliest. The first cell is written at once for the
+  // read-ahead.
   assign record = records[load_hdr];
+
+  always_ff @(posedge clk) begin
+    load_beats <= record[11:8];
+    load_credits <= record[17:12];
+  end
 
   // second and third cells
   // Each lookup of the 256-entry next-cell table takes two cycles: the low four
@@ -153,6 +166,7 @@ module ingress_entries #(
     logic [P-1:0]     pass;
 
     assign load_here[e] = load_valid & (load_entry == ENTRY_BITS'(e));
+    assign record_here[e] = lookup_valid & (lookup_entry == ENTRY_BITS'(e));
     assign second_here[e] = second_valid & (second_entry == ENTRY_BITS'(e));
     assign third_here[e] = third_valid & (third_entry == ENTRY_BITS'(e));
     assign unsent[e] = (state[e] == LOAD) | (state[e] == READ) | (state[e] == HELD) | (state[e] == OPEN);
@@ -221,8 +235,10 @@ module ingress_entries #(
         ro[e] <= load_ro;
         dwords[e] <= load_dwords;
         first[e] <= record[7:0];
-        beats[e] <= record[11:8];
-        credits[e] <= record[17:12];
+      end
+      if (record_here[e]) begin
+        beats[e] <= load_beats;
+        credits[e] <= load_credits;
       end
       if (second_here[e]) begin
         second[e] <= second_cell;

@@ -33,7 +33,6 @@ module release_walker #(
 );
 
   logic [22:0]  records [128];
-  logic [7:0]   cells [256];
   logic [127:0] held;
   logic         run;
 
@@ -44,8 +43,13 @@ module release_walker #(
   logic [6:0]   record_hdr;
   logic [22:0]  record;
   logic         walk_valid;
-  logic [7:0]   walk_cell;
+  logic         walk_bank;
+  logic [15:0]  walk_low;
+  logic [15:0]  walk_high;
   logic [3:0]   walk_left;
+  logic [7:0]   walk_after;
+  logic [7:0]   walk_next;
+  logic         walk_step;
 
   logic         walk_room;
   logic         record_go;
@@ -72,10 +76,6 @@ module release_walker #(
 
   for (genvar h = 0; h < 128; h++) begin : g_record
     assign records[h] = release_records[23*h +: 23];
-  end
-
-  for (genvar c = 0; c < 256; c++) begin : g_cell
-    assign cells[c] = next_cells[8*c +: 8];
   end
 
   assign run = ~rst;
@@ -180,6 +180,20 @@ module release_walker #(
     end
   end
 
+  // next cell of the walk
+  // The table is selected by the cell number held as two one-hot halves, not as
+  // a binary number, because the lookup closes a one-cycle loop and each low bit
+  // of a binary number would fan out to about a thousand multiplexer inputs.
+  next_cell_select walk_lookup (
+    .low        (walk_low),
+    .high       (walk_high),
+    .next_cells (next_cells),
+    .next_cell  (walk_after)
+  );
+
+  assign walk_next = record_go ? record[7:0] : walk_after;
+  assign walk_step = record_go | (run & walk_valid);
+
   always_ff @(posedge clk) begin
     if (joint_rst) begin
       pick_valid <= 1'b0;
@@ -201,20 +215,31 @@ module release_walker #(
       end
       if (record_go) begin
         walk_valid <= record[11:8] != 4'd0;
-        walk_cell <= record[7:0];
         walk_left <= record[11:8];
       end else if (run && walk_valid) begin
         walk_valid <= walk_left != 4'd1;
-        walk_cell <= cells[walk_cell];
         walk_left <= walk_left - 4'd1;
+      end
+      if (walk_step) begin
+        walk_bank <= walk_next[7];
+        walk_low <= 16'd1 << walk_next[3:0];
+        walk_high <= 16'd1 << walk_next[7:4];
       end
     end
   end
 
   // returns to the buffer manager
-  assign free_cell_push = {2{run & walk_valid}} & {walk_cell[7], ~walk_cell[7]};
-  assign free_cell_row0 = walk_cell[6:0];
-  assign free_cell_row1 = walk_cell[6:0];
+  // Each free list takes the row from a register of its own, because a list
+  // writes it to all 128 of its rows. keep stops yosys from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!joint_rst && walk_step) begin
+      free_cell_row0 <= walk_next[6:0];
+      free_cell_row1 <= walk_next[6:0];
+    end
+  end
+
+  assign free_cell_push = {2{run & walk_valid}} & {walk_bank, ~walk_bank};
   assign free_hdr_push = record_go;
   assign free_hdr = record_hdr;
   assign free_credit_valid = record_go & (record[22:21] != 2'd2);

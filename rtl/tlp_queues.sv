@@ -64,7 +64,6 @@ module tlp_queues #(
   // pop port, shared by the loader and the drain
   assign pop_valid = load_valid | drain_take;
   assign pop_queue = load_valid ? load_queue : drain_queue;
-  assign pop_hdr = load_valid ? load_hdr : drain_hdr;
   assign pop_link = link[pop_hdr];
 
   // enqueue
@@ -235,6 +234,20 @@ module tlp_queues #(
       load_valid <= 1'b0;
     end else begin
       load_valid <= |want;
+    end
+  end
+
+  // pop_hdr is registered apart from load_hdr and always equals
+  // load_valid ? load_hdr : drain_hdr. This keeps the multiplexer out of the
+  // link-row select and leaves load_hdr with the release-record select alone.
+  always_ff @(posedge clk) begin
+    pop_hdr <= head[drain_next];
+    if (!rst) begin
+      for (int g = 0; g < 8; g++) begin
+        if (winner[g]) begin
+          pop_hdr <= head[3*g + int'(pick_class[g])];
+        end
+      end
     end
   end
 

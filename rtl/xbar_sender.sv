@@ -36,7 +36,6 @@ module xbar_sender #(
   localparam int P = PENDING_ENTRIES;
   localparam int GROUP_ENTRIES = 2 * P;
 
-  logic [7:0]   cells [256];
   logic [2:0]   slice [4];
 
   // offers, pre-selected per neighbour from the grant register alone
@@ -91,17 +90,16 @@ module xbar_sender #(
   logic [ENTRY_BITS-1:0] last_entry;
 
   logic         next_read;
-  logic [7:0]   next_cell;
+  logic [15:0]  next_low;
+  logic [15:0]  next_high;
+  logic [7:0]   cell_after;
+  logic [7:0]   cell_next;
   logic [7:0]   read_cell;
   logic         stream_read;
   logic [7:0]   stream_cell;
   logic [1:0]   stream_bank;
   logic         granted_first;
   logic [607:576] beat_next;
-
-  for (genvar c = 0; c < 256; c++) begin : g_cell
-    assign cells[c] = next_cells[8*c +: 8];
-  end
 
   for (genvar k = 0; k < 4; k++) begin : g_neighbour
     logic       valid;
@@ -271,16 +269,23 @@ module xbar_sender #(
   end
 
   // The cell after the one being read is looked up a cycle ahead, so a read address
-  // is always a register. The address takes its own copy, because next_cell selects
-  // in the 256-entry lookup and its buffer tree would sit in front of the macros.
-  (* keep *)
+  // is always a register. The lookup is selected by that cell number held as two
+  // one-hot halves, because the binary number would need a buffer tree to every
+  // multiplexer input of the table inside this one-cycle loop.
+  next_cell_select read_lookup (
+    .low        (next_low),
+    .high       (next_high),
+    .next_cells (next_cells),
+    .next_cell  (cell_after)
+  );
+
+  assign cell_next = decided ? decided_third : cell_after;
+
   always_ff @(posedge clk) begin
-    if (decided) begin
-      next_cell <= decided_third;
-      read_cell <= decided_third;
-    end else if (next_read) begin
-      next_cell <= cells[next_cell];
-      read_cell <= cells[next_cell];
+    if (decided || next_read) begin
+      next_low <= 16'd1 << cell_next[3:0];
+      next_high <= 16'd1 << cell_next[7:4];
+      read_cell <= cell_next;
     end
   end
 
