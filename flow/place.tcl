@@ -44,7 +44,7 @@ foreach cell {TIEHIx1_ASAP7_75t_R/H TIELOx1_ASAP7_75t_R/L} {
 # Timing-driven global placement spent over 20 minutes in its resizer passes
 # at this size without finishing, so the placer runs on wire length and the
 # timing repair follows it. It is routability-driven, judged by the global
-# router with the layers and adjustments of the routing stage: placed on wire
+# router with the layers of the routing stage: placed on wire
 # length alone, the next-cell table's read multiplexers packed at the target
 # density south-east and overflowed every horizontal layer there at global
 # route. With the placer's own estimate (RUDY) the cells grew by 0.02 % only,
@@ -78,6 +78,8 @@ if {$members == 0} {
 }
 puts "next-cell table: $members cells east of x = [expr {($macro_east + 2 * $dbu) / double($dbu)}] um"
 
+# The placer judges M5 to M7 at 0.2, above the routing stage's 0.05, to
+# leave room for the clock tree and the hold buffers that come after it.
 set_routing_layers -signal M2-M7 -clock M5-M7
 foreach {layer adjustment} {M2 0.3 M3 0.25 M4 0.2 M5 0.2 M6 0.2 M7 0.2} {
   set_global_routing_layer_adjustment $layer $adjustment
