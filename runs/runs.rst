@@ -249,3 +249,13 @@ and DRC need routing.
      - 
      - 155,282
      - *Clock tree on the placement with the macros on the track grid*
+   * - global route and detailed route of the clock tree above
+     - ``d7a8516`` (flow ``8746f48``)
+     - detailed route stopped in its second round
+     - -707
+     - -287,164
+     - 
+     - 3,773 (10 rounds)
+     - 122,674 after round 1
+     - 
+     - *Global and detailed route of the clock tree on the track-grid placement*
