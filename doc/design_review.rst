@@ -252,7 +252,9 @@ each counterexample they give becomes a case of the bench run
        bits pick a cell in each group of sixteen, and the high bits pick
        the group a cycle later. The third cell is written four cycles
        after the load, still two cycles before the entry's first offer
-       can be accepted.
+       can be accepted. Synthesis merges the four copies into one
+       register, so the spread is not yet split as planned; the copies
+       need to be kept apart.
      - every bench run; run record *Placement with two-cycle next-cell
        lookups*
    * - P
