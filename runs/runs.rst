@@ -259,3 +259,23 @@ and DRC need routing.
      - 122,674 after round 1
      - 
      - *Global and detailed route of the clock tree on the track-grid placement*
+   * - header and outcome paths registered (first two changes)
+     - ``e3740f4``
+     - detailed placement, 10 passes
+     - -395
+     - -325,161
+     - 
+     - 
+     - not run
+     - 
+     - *Placement of the RTL with the five timing changes*
+   * - five timing changes
+     - ``1322422`` (flow ``7123a5a``)
+     - detailed placement, 10 passes
+     - -69
+     - -5,108
+     - 
+     - 
+     - not run
+     - 139,514
+     - *Placement of the RTL with the five timing changes*
