@@ -11,35 +11,37 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Layout after placement, current flow](runs/place-8.png)
+![Layout after placement, RTL 1322422](runs/place-9.png)
 
-The design is **not signed off**. The RTL is frozen (below). The flow has
-placed the frozen RTL with routability-driven placement judged by the
-global router (`runs/place-6.rst`), built the clock tree with the scan
-chains stitched along its leaves (`runs/cts-3.rst`) and routed it globally
-(`runs/route-3.rst`, `runs/route-4.rst`). The detailed router stopped in its
-first round on pins of the lower macro row, which lay off the M4 track grid
-(`runs/route-4.rst`); the floorplan now puts every macro on that grid, and
-the placement holds the next-cell table east of the macros
-(`runs/place-7.rst`). The flow has placed again from the floorplan with
-both (`runs/place-8.rst`: `core_clk` -98.0 ps, `link_clk` +60.2 ps); its
-clock tree, routes, GDS and the full sign-off run are still to come. `make signoff` takes the
-same committed files from the tree to GDS, the own checks and the recorded
-sign-off run.
+The design is **not signed off**, and no GDS has been made yet. The flow
+has taken the RTL of `d7a8516` through the clock tree (`runs/cts-4.rst`:
+`core_clk` -80.2 ps, hold +10.0 ps), global route and one round of
+detailed routing (`runs/route-6.rst`). The global route left 3,773 tracks
+of overflow over the cell macros 8, which the nets of the buffer
+manager's next-cell table cross on M6, and the detailed router left
+122,674 violations after its first round; that run was stopped. Five RTL
+changes for timing followed, each asked for by a report line, and the
+changed RTL (`1322422`) has been placed (`runs/place-9.rst`: `core_clk`
+-69.4 ps, `link_clk` +83.7 ps). `make signoff` takes the committed files
+from the tree to GDS, the own checks and the recorded sign-off run; it has
+not been run to its end on the full design.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d7a8516`. After it, an RTL change needs a reason
-from a report, a review or a failing test.
+The RTL was frozen at `d7a8516`. After the placement and global route of
+that RTL, five timing changes went in with the report lines that asked for
+them (`e3740f4`, `1322422`, listed in `runs/place-9.rst`). The freeze now
+stands at `1322422`; a later RTL change needs a reason from a report, a
+review or a failing test.
 
 | Item | Value |
 |---|---|
-| Synthesized cells | 130,971 (`build/reports/synth_stat.txt` of `d7a8516`) |
-| Cells after placement | 139,359 |
+| Synthesized cells | 128,989 (synthesis of `1322422`; 130,971 at `d7a8516`) |
+| Cells after placement | 139,514 (`runs/place-9.rst`) |
 | `PENDING_ENTRIES` | 2 |
-| Die | 326.16 x 163.08 um |
-| Core | 321.84 x 158.76 um, from (2.16, 2.16) um |
-| Starting utilization | 54.0 %, scan flops included |
+| Die | 325.62 x 162.81 um |
+| Core | 321.30 x 158.49 um, from (2.16, 2.16) um |
+| Starting utilization | 53.9 %, scan flops included |
 
 ## Targets
 
@@ -49,13 +51,14 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -98.0 ps in func and capture (current flow); earlier -243.0 ps placed on wire length, -422.9 ps routability-driven without the table's region | flow `505789d` (`runs/place-8.rst`); `runs/place-5.rst`; `runs/place-6.rst` |
-| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +60.2 ps func, +86.7 ps capture (current flow) | flow `505789d` (`runs/place-8.rst`) |
-| Setup, func cfg_clk, capture scan_clk | 0 ps | +2,196 ps, +4,448 ps | same |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -69.4 ps in func and capture (RTL `1322422`); -98.0 ps for RTL `d7a8516` | `runs/place-9.rst`; `runs/place-8.rst` |
+| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +83.7 ps func and capture (RTL `1322422`) | `runs/place-9.rst` |
+| Setup, func cfg_clk, capture scan_clk | 0 ps | +2,183 ps, +4,683 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
-| Setup after the clock tree, SS, func | 0 ps | core_clk -245.6 ps, link_clk -133.3 ps (estimated parasitics) | clock tree of `d7a8516` with flow `af9cdfb` (`runs/cts-3.rst`) |
-| Setup after global route, SS, func | 0 ps | core_clk -362.1 ps, link_clk -199.7 ps, no repair (three rounds); -1,089.0 ps after ten rounds | flow `1cfb509` (`runs/route-4.rst`); flow `e6937a9` (`runs/route-3.rst`) |
-| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 8,385 hold cells (chains along the tree's leaves) | clock tree with flow `af9cdfb` (`runs/cts-3.rst`) |
+| Setup after the clock tree, SS, func | 0 ps | core_clk -80.2 ps, link_clk -5.3 ps (estimated parasitics, RTL `d7a8516`) | `runs/cts-4.rst` |
+| Setup after global route, SS, func | 0 ps | core_clk -707.4 ps, link_clk -18.0 ps, no repair (RTL `d7a8516`) | `runs/route-6.rst` |
+| Detailed route violations | 0 | 122,674 after the first of ten rounds; stopped | `runs/route-6.rst` |
+| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 8,017 hold cells (RTL `d7a8516`) | `runs/cts-4.rst` |
 | core_clk insertion, every sink | 280 to 350 ps | 401.5 to 520.0 ps at SS (TT 305.0 to 397.7, FF 249.7 to 341.2); best 353.7 to 470.7 in `runs/cts-2.rst` | clock report on the tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | link_clk insertion | at most 350 ps | 434.2 ps at SS; best 398.0 in `runs/cts-2.rst` | same |
 | Skew per domain | 80 ps | core_clk 118.5 ps, link_clk 104.2 ps at SS | same |
@@ -63,76 +66,89 @@ estimates of the routed result.
 | SRAM clock pins ahead of their flops | 40 to 60 ps | core_clk -63.7 to 62.8 ps, link_clk -69.5 to 55.3 ps at SS | same |
 | SLVT share | at most 35 % | 15.7 % of 168,706 instances, taps included, after the tree | `scripts/slvt_check.sh` on the clock tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | Static IR drop per rail | 3 % | not measured yet | |
-| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `d7a8516` |
-| Receive throughput | at least 0.93 beats per core cycle | 0.9412 | bench `workload`, `d7a8516` |
-| Transmit throughput | at least 0.93 beats per core cycle | 0.999 | bench `workload`, `d7a8516` |
+| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `1322422` |
+| Receive throughput | at least 0.93 beats per core cycle | 0.9400 | bench `workload`, `1322422` |
+| Transmit throughput | at least 0.93 beats per core cycle | 0.9987 | bench `workload`, `1322422` |
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 33,304 scan flops, chains of 131 to 2,375, ordered along the tree's leaves | `scripts/scan_check.sh` on the netlist of the tree of `runs/cts-3.rst`, written with the net names of flow `207a942` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
 | Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` at `10ee6bf`; coverage at `f49de8a` |
-| Gate-level bench on the synthesized netlist | pass | pass from every start | `signoff --only gatesim`, `d7a8516` |
-| Instances | about 48,000 planned | 130,971 at `PENDING_ENTRIES` = 2 | synthesis of `d7a8516`; choice in `runs/synth-size.rst` |
+| Gate-level bench | pass | synthesized netlist: pass from every start; clock-tree netlist: 23 of 24, `model_cases` fails from one random start | `signoff --only gatesim`, `d7a8516`; trial run on the clock tree database of `runs/cts-4.rst` |
+| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | equiv passes; rtl fails, 4,683 of 33,214 registers and 21 macro read enables not matched | trial run on the clock tree database of `runs/cts-4.rst` |
+| Clock-domain crossings and port structure | pass | pass: 55,999 crossings under 13 listed schemes, 77 listed port bits | trial run on the clock tree database of `runs/cts-4.rst` |
+| Instances | about 48,000 planned | 128,989 at `PENDING_ENTRIES` = 2 | synthesis of `1322422`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
-- Placed setup slack misses the 5 % window on `core_clk`: -98.0 ps in
-  func and capture with the current flow (`runs/place-8.rst`), 51 ps
-  outside the -47 ps aim, after seven placements (`runs/place-5.rst`:
-  -243.0 ps; the trial `runs/place-7.rst`: -114.0 ps). `link_clk` meets
-  its aim (+60.2 ps). The worst
-  paths run from the header macro's read through the header's SEC-DED
-  correction into the enqueue registers; a register behind the correction
-  would take them apart. Routability-driven placement judged by the global
-  router, without the table's region, cost setup (-422.9 ps on
-  `core_clk`, `runs/place-6.rst`); after the tree the header paths are
-  again the worst (-245.6 ps, `runs/cts-3.rst`).
-- The clock report fails at SS: `core_clk` insertion 401.5 to 520.0 ps
-  against 280 to 350, skew 118.5 ps against 80, the OCC 92.3 ps against 50,
-  `link_clk` up to 434.2 ps, and some macro clock pins lag their flops
-  (`runs/cts-3.rst`; best 353.7 to 470.7 ps in `runs/cts-2.rst`). The tree
-  builder balances its gate tree and its register tree with delay buffers
-  at the top, the register tree has seven levels (`runs/cts-1.rst`), and
-  the routability-driven placement spreads each gate's registers further.
-  An own trunk is the next attempt.
-- Global routing leaves overflow (9,257 tracks after ten rounds, 18,901
-  after three) in two columns over the cell macros 7 and 8 of both banks,
-  where horizontal wires have only M6, and a thinner one over the west
-  macros (`runs/route-3.rst`, `runs/route-4.rst`). With the next-cell table
-  held east of the macros the west column goes and the east ones stay
-  (`runs/place-7.rst`). Taking the M6 power straps off the macros (about
-  14 % of M6 there) is the next attempt.
-- With global-route parasitics setup reads -362.1 ps on `core_clk` and
-  -199.7 ps on `link_clk` after three rounds. Repair in the router's
-  incremental mode did not end (`runs/route-3.rst`); repair moves to the
-  routed database (`make eco`), which has not been run.
-- The detailed router stopped in its first round with `DRT-0255` on 17
-  nets to west-edge pins of the lower macro row, all of whose pins lay off
-  the M4 track grid (`runs/route-4.rst`). The floorplan now places every
-  macro on a 2.16 um grid; the flow has been run through placement with it
-  (`runs/place-8.rst`), not yet through routing.
-  Detailed routing, GDS, power, IR drop, DRC, LVS and the full sign-off run
-  have not been completed on the full design.
-- Hold after the tree is met (+10.0 ps) with 8,385 hold cells, now that
-  each chain runs leaf by leaf; hold with routed parasitics is not known.
-- The placement and clock tree of `runs/place-6.rst` and `runs/cts-3.rst`
-  ran at 6 threads in a side folder; the flow's stamps name 8, so a build
-  from scratch places again at 8 threads and may differ in detail.
+- Placed setup misses the 5 % window on `core_clk`: -69.4 ps in func and
+  capture for RTL `1322422` (`runs/place-9.rst`), 22 ps outside the
+  -47 ps aim, after nine placements and five RTL changes; the best figure
+  before them was -98.0 ps (`runs/place-8.rst`). `link_clk` meets its aim.
+  The worst paths now run from the crossbar sender's cell number through
+  the next-cell table and back (-69.4 ps), because the table is held east
+  of the macros and the sender sits west of them. Placing the readers'
+  select logic with the table is the next attempt.
+- Routing: the global route of the `d7a8516` tree left 3,773 tracks of
+  overflow, 2,606 of them on M6 over the cell macros 8, where 1,865 nets,
+  most from the next-cell table, cross the macro on the one horizontal
+  layer left there (`runs/route-6.rst`). The detailed router left 122,674
+  violations after its first round, spread over M2 to M5 as well, and was
+  stopped. The route stage now stops after ten rounds; detailed routing
+  should start again only from a clean global route with setup nearly met.
+  Taking the M6 power straps off the macros (about 14 % of M6 there) is
+  still untried.
+- With global-route parasitics setup reads -707.4 ps on `core_clk` for RTL
+  `d7a8516` (the record select and the table reads, which the RTL changes
+  address), without repair. Repair on the routed database (`make eco`)
+  has not been run.
+- No routed database, GDS, power, IR drop, DRC, LVS or full sign-off run
+  exists, and `runs/signoff.csv` has not been written.
+- The clock report fails at SS on the tree of `runs/cts-3.rst`: `core_clk`
+  insertion 401.5 to 520.0 ps against 280 to 350, skew 118.5 ps against
+  80, the OCC 92.3 ps against 50, `link_clk` up to 434.2 ps, and some macro
+  clock pins lag their flops. It has not been run on the tree of
+  `runs/cts-4.rst`. The tree builder balances its gate tree and its
+  register tree with delay buffers at the top and the register tree has
+  seven levels (`runs/cts-1.rst`); an own trunk is the next attempt.
+- Trial logic checks on the clock-tree database of `runs/cts-4.rst`
+  (the sign-off configuration pointed at that database): the gate-level
+  bench fails `model_cases` from one of three random starts, and `rtl`
+  finds 4,683 registers and the 21 macro read enables not matched to the
+  RTL, with the state registers of the ingress entries recoded by
+  synthesis. `equiv`, `structure` and `crossings` pass.
+- Two crossings are listed as scheme `other` and are not checked by
+  structure: the buffer manager's release records and next-cell table,
+  written on `link_clk` and read by index on `core_clk`. They rely on each
+  entry being written before the pointer that makes it visible crosses,
+  which only the bench exercises.
+- Synthesis merges the four registered copies of the next-cell lookup's
+  low bits into one, so the fan-out split of review row O is not in the
+  netlist.
+- The `reset_link` run passed for the RTL of `1322422`, but a variant of
+  that RTL failed it from one seed through a race in the bench: the test
+  resumed from a 0.1 ns delay in the same time step as a falling
+  `core_clk`, and a process waiting on that edge did not fire. The hazard
+  stays in the bench.
+- A refunded credit reservation is now released one cycle later than
+  before, which shows only in cycle-exact reads of the available credits;
+  the documents do not state that cycle.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
-- Five mutants survive the bench. Mutant 99 of the control set (the phase
-  table's fetch dropped during a register access) is caught by the
-  `tx_ready` run, which now checks the active table's preference word by
-  word while the shadow table is written and read. Of the rest, 14 (a
-  next-cell entry written on the falling `link_clk` edge), 19 (the free
-  header list's first pop skipping four numbers, far more than the credits
-  can use), 23 (the credit-limit hold captured while a restart is up, when
-  nothing reads it) and 28 (the first stage of one freed-header
-  synchronizer without reset, which the core side clears within a cycle)
-  show no difference at the ports in a zero-delay simulation, by argument
-  rather than proof. Mutant 95 (saturation of `HDR_ERRORS`) needs 65,535
-  corrected headers, which the run budget of 40 s does not allow. The
-  `tx_ready` run no longer checks a preference that differs between the two
-  VCs, which its earlier version did.
+- Five mutants survive the bench (numbers from the draw at `10ee6bf`).
+  Mutant 99 of the control set (the phase table's fetch dropped during a
+  register access) is caught by the `tx_ready` run, which now checks the
+  active table's preference word by word while the shadow table is
+  written and read. Of the rest, 14 (a next-cell entry written on the
+  falling `link_clk` edge), 19 (the free header list's first pop skipping
+  four numbers, far more than the credits can use), 23 (the credit-limit
+  hold captured while a restart is up, when nothing reads it) and 28 (the
+  first stage of one freed-header synchronizer without reset, which the
+  core side clears within a cycle) show no difference at the ports in a
+  zero-delay simulation, by argument rather than proof. Mutant 95
+  (saturation of `HDR_ERRORS`) needs 65,535 corrected headers, which the
+  run budget of 40 s does not allow. The `tx_ready` run no longer checks a
+  preference that differs between the two VCs, which its earlier version
+  did.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
 - `.ci/run` runs the bench, coverage, mutants and the flow through
