@@ -27,7 +27,17 @@ hierarchy -check -top $::env(TOP)
 # macros and the kit cells that the RTL instantiates stay as written
 setattr -set keep 1 {*/t:fake*} {*/t:*_ASAP7_75t_*}
 
-synth -top $::env(TOP) -flatten -run :fine
+# arrays become flops here, every flop is kept and fsm is off, because the
+# RTL comparison pairs flops by name. synth would otherwise pack eight array
+# entries into one word (opt_mem_widen), merge flops with equal inputs and
+# recode load_group one-hot, and those flops then have no partner.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff}
+
+synth -top $::env(TOP) -flatten -nofsm -run :fine
 synth -top $::env(TOP) -run fine:check
 opt -purge
 
