@@ -1833,7 +1833,8 @@ module delphos_vca_tb;
     // tag 1 holds a posted TLP that the data credits stop, tag 0 a younger one behind it
     ro_pct = 0;
     first = make_tx_need(1, 1, CLASS_NP, SIZE_ONE_BEAT, 0);
-    big = make_tx_tlp(slice_of(1), 1, CLASS_P, SIZE_BIG);
+    // a posted message may carry no data, and then no credit would stop it
+    big = make_tx_need(1, 1, CLASS_P, SIZE_BIG, 32);
     push_neighbour(1, first);
     push_neighbour(1, big);
     wait_delivered(first, 600);
