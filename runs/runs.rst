@@ -279,3 +279,13 @@ and DRC need routing.
      - not run
      - 139,514
      - *Placement of the RTL with the five timing changes*
+   * - trial logic checks on the clock-tree database
+     - ``d7a8516`` (flow ``1ebc731``)
+     - sign-off's structure, crossings, equiv, rtl and gatesim only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Trial logic checks on the clock-tree database*

@@ -72,10 +72,10 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 33,304 scan flops, chains of 131 to 2,375, ordered along the tree's leaves | `scripts/scan_check.sh` on the netlist of the tree of `runs/cts-3.rst`, written with the net names of flow `207a942` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
-| Bench, coverage, mutants | pass | pass: 12 runs; mutants 26 of 30 and 19 of 20 | `signoff --only design,bench,mutants` at `10ee6bf`; coverage at `f49de8a` |
-| Gate-level bench | pass | synthesized netlist: pass from every start; clock-tree netlist: 23 of 24, `model_cases` fails from one random start | `signoff --only gatesim`, `d7a8516`; trial run on the clock tree database of `runs/cts-4.rst` |
-| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | equiv passes; rtl fails, 4,683 of 33,214 registers and 21 macro read enables not matched | trial run on the clock tree database of `runs/cts-4.rst` |
-| Clock-domain crossings and port structure | pass | pass: 55,999 crossings under 13 listed schemes, 77 listed port bits | trial run on the clock tree database of `runs/cts-4.rst` |
+| Bench, coverage, mutants | pass | bench 12 runs and coverage pass at `d2773fe` and `37dc184`; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench`, `--only design,coverage`; mutants at `1322422` |
+| Gate-level bench | pass | synthesized netlist: pass from every start; clock-tree netlist: 23 of 24, `model_cases` failed from one random start by a fault of the test, since mended | `signoff --only gatesim`, `d7a8516`; `runs/logic-1.rst` |
+| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | equiv passes; rtl failed on the clock-tree netlist (4,683 of 33,214 registers unmatched by name) and passes on a netlist of the name-keeping synthesis | `runs/logic-1.rst` |
+| Clock-domain crossings and port structure | pass | pass: 55,999 crossings under 13 listed schemes, 77 listed port bits | `runs/logic-1.rst` |
 | Instances | about 48,000 planned | 128,989 at `PENDING_ENTRIES` = 2 | synthesis of `1322422`; choice in `runs/synth-size.rst` |
 
 ## What is open
@@ -111,11 +111,14 @@ estimates of the routed result.
   register tree with delay buffers at the top and the register tree has
   seven levels (`runs/cts-1.rst`); an own trunk is the next attempt.
 - Trial logic checks on the clock-tree database of `runs/cts-4.rst`
-  (the sign-off configuration pointed at that database): the gate-level
-  bench fails `model_cases` from one of three random starts, and `rtl`
-  finds 4,683 registers and the 21 macro read enables not matched to the
-  RTL, with the state registers of the ingress entries recoded by
-  synthesis. `equiv`, `structure` and `crossings` pass.
+  (`runs/logic-1.rst`): the gate-level bench failed `model_cases` from one
+  random start through a fault of the test, which drew its credit-stopped
+  TLP without data at times; the test now fixes its credits. `rtl` found
+  4,683 registers unmatched because synthesis packed array entries into
+  words, merged equal flops and recoded a state machine; synthesis now
+  keeps every flop by name, which passed `rtl` on a netlist of `d7a8516`
+  at 304 more cells. Neither fix has been through the flow's clock tree
+  yet. `equiv`, `structure` and `crossings` pass.
 - Two crossings are listed as scheme `other` and are not checked by
   structure: the buffer manager's release records and next-cell table,
   written on `link_clk` and read by index on `core_clk`. They rely on each
