@@ -36,12 +36,12 @@ review or a failing test.
 
 | Item | Value |
 |---|---|
-| Synthesized cells | 128,989 (synthesis of `1322422`; 130,971 at `d7a8516`) |
-| Cells after placement | 139,514 (`runs/place-9.rst`) |
+| Synthesized cells | 130,129 (RTL `1322422` with the name-keeping synthesis of `2f9842b`; 128,989 before it, 130,971 at `d7a8516`) |
+| Cells after placement | 139,514 (`runs/place-9.rst`, synthesis before `2f9842b`) |
 | `PENDING_ENTRIES` | 2 |
-| Die | 325.62 x 162.81 um |
-| Core | 321.30 x 158.49 um, from (2.16, 2.16) um |
-| Starting utilization | 53.9 %, scan flops included |
+| Die | 326.16 x 163.08 um |
+| Core | 321.84 x 158.76 um, from (2.16, 2.16) um |
+| Starting utilization | 54.0 %, scan flops included |
 
 ## Targets
 
@@ -76,7 +76,7 @@ estimates of the routed result.
 | Gate-level bench | pass | synthesized netlist: pass from every start; clock-tree netlist: 23 of 24, `model_cases` failed from one random start by a fault of the test, since mended | `signoff --only gatesim`, `d7a8516`; `runs/logic-1.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | equiv passes; rtl failed on the clock-tree netlist (4,683 of 33,214 registers unmatched by name) and passes on a netlist of the name-keeping synthesis | `runs/logic-1.rst` |
 | Clock-domain crossings and port structure | pass | pass: 55,999 crossings under 13 listed schemes, 77 listed port bits | `runs/logic-1.rst` |
-| Instances | about 48,000 planned | 128,989 at `PENDING_ENTRIES` = 2 | synthesis of `1322422`; choice in `runs/synth-size.rst` |
+| Instances | about 48,000 planned | 130,129 at `PENDING_ENTRIES` = 2 | synthesis of `1322422` with flow `2f9842b`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
