@@ -86,8 +86,13 @@ estimates of the routed result.
   before them was -98.0 ps (`runs/place-8.rst`). `link_clk` meets its aim.
   The worst paths now run from the crossbar sender's cell number through
   the next-cell table and back (-69.4 ps), because the table is held east
-  of the macros and the sender sits west of them. Placing the readers'
-  select logic with the table is the next attempt.
+  of the macros and the sender sits west of them. A trial that held the
+  table north of the upper macro row between x = 150 and 260 um, near its
+  readers, stopped in detailed placement: 715 cells, most of them
+  crossbar input flops that belong under the north pins, found no legal
+  site, because the detailed placer keeps other cells out of the region.
+  Placing the readers' select logic with the table east is the next
+  attempt.
 - Routing: the global route of the `d7a8516` tree left 3,773 tracks of
   overflow, 2,606 of them on M6 over the cell macros 8, where 1,865 nets,
   most from the next-cell table, cross the macro on the one horizontal
