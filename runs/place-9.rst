@@ -1,7 +1,7 @@
 Placement of the RTL with the five timing changes
 =================================================
 
-RTL ``1322422``, flow ``7123a5a``, 8 threads, from synthesis in a build
+RTL ``1322422``, flow ``665af95``, 8 threads, from synthesis in a build
 folder of its own. Against *Placement with the macros on the track grid
 and the next-cell table east* (RTL ``d7a8516``) the RTL has five changes,
 each asked for by a line of that run's report or of the global route of

@@ -270,7 +270,7 @@ and DRC need routing.
      - 
      - *Placement of the RTL with the five timing changes*
    * - five timing changes
-     - ``1322422`` (flow ``7123a5a``)
+     - ``1322422`` (flow ``665af95``)
      - detailed placement, 10 passes
      - -69
      - -5,108
@@ -289,3 +289,13 @@ and DRC need routing.
      - 
      - 
      - *Trial logic checks on the clock-tree database*
+   * - clock tree of the changed RTL
+     - ``1322422`` (flow ``7123a5a``)
+     - clock tree, setup and hold repair
+     - -91
+     - -2,574
+     - +10.0
+     - 
+     - 
+     - 153,246
+     - *Clock tree of the RTL with the five timing changes*
