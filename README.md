@@ -55,10 +55,10 @@ estimates of the routed result.
 | Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +83.7 ps func and capture (RTL `1322422`) | `runs/place-9.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,183 ps, +4,683 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
-| Setup after the clock tree, SS, func | 0 ps | core_clk -80.2 ps, link_clk -5.3 ps (estimated parasitics, RTL `d7a8516`) | `runs/cts-4.rst` |
+| Setup after the clock tree, SS, func | 0 ps | core_clk -91.1 ps on 137 endpoints, link_clk +5.0 ps (RTL `1322422`); -80.2 ps on 774 and -5.3 ps for RTL `d7a8516` (estimated parasitics) | `runs/cts-5.rst`; `runs/cts-4.rst` |
 | Setup after global route, SS, func | 0 ps | core_clk -707.4 ps, link_clk -18.0 ps, no repair (RTL `d7a8516`) | `runs/route-6.rst` |
 | Detailed route violations | 0 | 122,674 after the first of ten rounds; stopped | `runs/route-6.rst` |
-| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 8,017 hold cells (RTL `d7a8516`) | `runs/cts-4.rst` |
+| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 7,133 hold cells (RTL `1322422`); +10.0 ps after 8,017 (RTL `d7a8516`) | `runs/cts-5.rst`; `runs/cts-4.rst` |
 | core_clk insertion, every sink | 280 to 350 ps | 401.5 to 520.0 ps at SS (TT 305.0 to 397.7, FF 249.7 to 341.2); best 353.7 to 470.7 in `runs/cts-2.rst` | clock report on the tree with flow `af9cdfb` (`runs/cts-3.rst`) |
 | link_clk insertion | at most 350 ps | 434.2 ps at SS; best 398.0 in `runs/cts-2.rst` | same |
 | Skew per domain | 80 ps | core_clk 118.5 ps, link_clk 104.2 ps at SS | same |
@@ -72,7 +72,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
 | Scan shift through all 16 chains | pass | pass: 33,304 scan flops, chains of 131 to 2,375, ordered along the tree's leaves | `scripts/scan_check.sh` on the netlist of the tree of `runs/cts-3.rst`, written with the net names of flow `207a942` |
 | Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
-| Bench, coverage, mutants | pass | bench 12 runs and coverage pass at `d2773fe` and `37dc184`; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench`, `--only design,coverage`; mutants at `1322422` |
+| Bench, coverage, mutants | pass | pass: 12 runs; coverage; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench` and `--only design,bench,mutants` at `d2773fe`, `--only design,coverage` at `37dc184` |
 | Gate-level bench | pass | synthesized netlist: pass from every start; clock-tree netlist: 23 of 24, `model_cases` failed from one random start by a fault of the test, since mended | `signoff --only gatesim`, `d7a8516`; `runs/logic-1.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | equiv passes; rtl failed on the clock-tree netlist (4,683 of 33,214 registers unmatched by name) and passes on a netlist of the name-keeping synthesis | `runs/logic-1.rst` |
 | Clock-domain crossings and port structure | pass | pass: 55,999 crossings under 13 listed schemes, 77 listed port bits | `runs/logic-1.rst` |
