@@ -299,3 +299,13 @@ and DRC need routing.
      - 
      - 153,246
      - *Clock tree of the RTL with the five timing changes*
+   * - name-keeping synthesis
+     - ``1322422`` (flow ``2f9842b``)
+     - detailed placement, 10 passes
+     - -186
+     - -18,087
+     - 
+     - 
+     - not run
+     - 140,174
+     - *Placement with the name-keeping synthesis*

@@ -37,7 +37,7 @@ review or a failing test.
 | Item | Value |
 |---|---|
 | Synthesized cells | 130,129 (RTL `1322422` with the name-keeping synthesis of `2f9842b`; 128,989 before it, 130,971 at `d7a8516`) |
-| Cells after placement | 139,514 (`runs/place-9.rst`, synthesis before `2f9842b`) |
+| Cells after placement | 140,174 (`runs/place-10.rst`) |
 | `PENDING_ENTRIES` | 2 |
 | Die | 326.16 x 163.08 um |
 | Core | 321.84 x 158.76 um, from (2.16, 2.16) um |
@@ -51,7 +51,7 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -69.4 ps in func and capture (RTL `1322422`); -98.0 ps for RTL `d7a8516` | `runs/place-9.rst`; `runs/place-8.rst` |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -185.5 ps func at the current commit (name-keeping synthesis); best -69.4 ps in func and capture (RTL `1322422`, earlier synthesis); -98.0 ps for RTL `d7a8516` | `runs/place-10.rst`; `runs/place-9.rst`; `runs/place-8.rst` |
 | Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +83.7 ps func and capture (RTL `1322422`) | `runs/place-9.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,183 ps, +4,683 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
@@ -80,10 +80,13 @@ estimates of the routed result.
 
 ## What is open
 
-- Placed setup misses the 5 % window on `core_clk`: -69.4 ps in func and
-  capture for RTL `1322422` (`runs/place-9.rst`), 22 ps outside the
-  -47 ps aim, after nine placements and five RTL changes; the best figure
-  before them was -98.0 ps (`runs/place-8.rst`). `link_clk` meets its aim.
+- Placed setup misses the 5 % window on `core_clk`. The best figure is
+  -69.4 ps in func and capture for RTL `1322422` (`runs/place-9.rst`), 22 ps
+  outside the -47 ps aim, after five RTL changes (-98.0 ps before them,
+  `runs/place-8.rst`). The same RTL with the name-keeping synthesis of the
+  current commit placed at -185.5 ps (`runs/place-10.rst`), with the
+  gather of the double-error flags into `tx_err` worst: placement swings
+  of this size on paths that cross the die are the limit now. `link_clk` meets its aim.
   The worst paths now run from the crossbar sender's cell number through
   the next-cell table and back (-69.4 ps), because the table is held east
   of the macros and the sender sits west of them. A trial that held the
