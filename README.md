@@ -22,7 +22,10 @@ manager's next-cell table cross on M6, and the detailed router left
 122,674 violations after its first round; that run was stopped. Five RTL
 changes for timing followed, each asked for by a report line, and the
 changed RTL (`1322422`) has been placed (`runs/place-9.rst`: `core_clk`
--69.4 ps, `link_clk` +83.7 ps). `make signoff` takes the committed files
+-69.4 ps, `link_clk` +83.7 ps) and given its clock tree
+(`runs/cts-5.rst`). Synthesis now keeps every flop by name for the RTL
+comparison; with it the same RTL placed at -185.5 ps
+(`runs/place-10.rst`). `make signoff` takes the committed files
 from the tree to GDS, the own checks and the recorded sign-off run; it has
 not been run to its end on the full design.
 
