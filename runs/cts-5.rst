@@ -40,3 +40,21 @@ The failing endpoints fell from 774 to 137 and TNS to a quarter, but the
 worst path got 11 ps worse: it is the crossbar sender's lookup loop through
 the next-cell table, east of the macros, as at placement. The record-select
 and header paths are gone from the list.
+
+A global-route probe (the router alone, derates of the route stage, ten
+rounds, no pin access, 7 threads) on this database and, for comparison, on
+the tree of the earlier RTL::
+
+    this tree     Total          7846537       4055380           51.68%            25 / 13 / 12182
+    d7a8516 tree  Total          7886491       3823329           48.48%            18 /  6 / 3580
+
+.. image:: cts-5-congestion.png
+   :width: 600
+
+The overflow more than tripled (M6 5,629, M4 4,541, M2 1,817 tracks), in
+both columns over the cell macros 7 and 8 and north of them. The readers of
+the next-cell table now each select from the whole table with one-hot
+lines (``next_cell_select``), and their multiplexers lie west of the
+macros while the table lies east, so the table's 2,048 bits cross the
+macros once per reader. The readers' multiplexers must sit beside the
+table, or the table beside its readers, before this RTL can route.

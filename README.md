@@ -107,7 +107,12 @@ estimates of the routed result.
   stopped. The route stage now stops after ten rounds; detailed routing
   should start again only from a clean global route with setup nearly met.
   Taking the M6 power straps off the macros (about 14 % of M6 there) is
-  still untried.
+  still untried. On the tree of the changed RTL a global-route probe left
+  12,182 tracks against 3,580 on the earlier tree (`runs/cts-5.rst`): each
+  reader of the next-cell table now selects from the whole table with
+  one-hot lines, west of the macros, while the table lies east of them.
+  That RTL does not route until the readers' multiplexers and the table
+  are placed together.
 - With global-route parasitics setup reads -707.4 ps on `core_clk` for RTL
   `d7a8516` (the record select and the table reads, which the RTL changes
   address), without repair. Repair on the routed database (`make eco`)
