@@ -13,7 +13,13 @@ Setup at SS, placement parasitics, func::
     core_clk   wns   -185.5 ps  tns   -18086.9 ps  failing 349
     link_clk   wns     77.8 ps  tns        0.0 ps  failing 0
 
-.. list-table:: Setup at SS after placement, func
+and capture::
+
+    core_clk   wns   -185.5 ps  tns   -18086.9 ps  failing 349
+    link_clk   wns     77.8 ps  tns        0.0 ps  failing 0
+    scan_clk   wns   4681.6 ps  tns        0.0 ps  failing 0
+
+.. list-table:: Setup at SS after placement, func and capture
    :header-rows: 1
 
    * - Clock
@@ -39,5 +45,4 @@ unmerged registers, so the spread between the two runs is the placement's
 own sensitivity on paths that cross the die; the gather into ``tx_err``
 needs a stage of its own or a placement bound for it.
 
-Not checked here: capture mode (the report was still running), the clock
-tree, global route.
+Not checked here: the clock tree and global route of this placement.

@@ -54,7 +54,7 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -185.5 ps func at the current commit (name-keeping synthesis); best -69.4 ps in func and capture (RTL `1322422`, earlier synthesis); -98.0 ps for RTL `d7a8516` | `runs/place-10.rst`; `runs/place-9.rst`; `runs/place-8.rst` |
+| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | -185.5 ps in func and capture at the current commit (name-keeping synthesis); best -69.4 ps in func and capture (RTL `1322422`, earlier synthesis); -98.0 ps for RTL `d7a8516` | `runs/place-10.rst`; `runs/place-9.rst`; `runs/place-8.rst` |
 | Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | +83.7 ps func and capture (RTL `1322422`) | `runs/place-9.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | +2,183 ps, +4,683 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
