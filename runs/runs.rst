@@ -379,3 +379,13 @@ and DRC need routing.
      - 25,278 after two rounds
      - 
      - *Detailed route of the placement with the table's readers beside it*
+   * - detailed route, fill and stream of that global route
+     - ``6940e01``
+     - detailed route (ten rounds), fill, extraction, GDS
+     - 
+     - -76,228 (routed parasitics, 1,582 endpoints)
+     - FF -301 total on 57 endpoints
+     - 
+     - 33
+     - 
+     - *Detailed route, fill and stream of the placement with the table's readers beside it*

@@ -133,6 +133,7 @@ foreach bterm [$block getBTerms] {
 # routing layers: signals up to M7, supplies on the rails, straps and mesh
 set supply_layers {M1 M2 M5 M6 M8 M9}
 set landing [expr {$dbu}]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -149,8 +150,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    # every layer that the wire's paths and vias reach
+    $decoder begin $wire
+    set layers {}
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      dict set layers [[$decoder getLayer] getName] 1
+    }
     foreach layer {M8 M9 Pad} {
-      if {[$wire getLength] > 0 && [string first $layer [$wire getRawWireData]] >= 0} {
+      if {[dict exists $layers $layer]} {
         fail "[$net getName] is routed on $layer"
       }
     }

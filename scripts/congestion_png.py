@@ -1,10 +1,13 @@
-"""Overflow map of a global route, as a PNG and a text grid.
+"""Overflow map of a global route, or violation map of a detailed route,
+as a PNG and a text grid.
 
 Reads the congestion report that global_route -congestion_report_file
 writes (one entry per overflowing routing cell, with its overflow and box),
-adds the overflow up in bins over the die, and writes a heat map: white for
-none, then yellow to red to black as the bin's share of the worst bin grows.
-The text grid goes to standard output.
+or the violation report of detailed_route -output_drc (one entry per
+violation, counted as 1, with its layer), adds them up in bins over the
+die, and writes a heat map: white for none, then yellow to red to black as
+the bin's share of the worst bin grows. The text grid goes to standard
+output, and for a violation report a count by type and layer before it.
 
 usage: congestion_png.py REPORT PNG DIE_WIDTH DIE_HEIGHT [BINS_X]
 """
@@ -14,13 +17,14 @@ import sys
 import zlib
 
 ENTRY = re.compile(r"overflow:(\d+)\s*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+VIOLATION = re.compile(r"violation type: ([^\n]+)\n\s*srcs:[^\n]*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)")
 
 
-def bins(text, width, height, nx, ny):
+def bins(text, width, height, nx, ny, pattern):
     grid = [[0] * nx for _ in range(ny)]
     total = 0
-    for match in ENTRY.finditer(text):
-        overflow = int(match.group(1))
+    for match in pattern.finditer(text):
+        overflow = int(match.group(1)) if pattern is ENTRY else 1
         x = (float(match.group(2)) + float(match.group(4))) / 2
         y = (float(match.group(3)) + float(match.group(5))) / 2
         column = min(nx - 1, max(0, int(x / width * nx)))
@@ -63,10 +67,17 @@ def main():
     with open(report) as handle:
         text = handle.read()
     entries = text.count("violation type")
-    parsed = len(ENTRY.findall(text))
-    if parsed != entries:
-        sys.exit(f"{report}: {parsed} of {entries} entries parsed")
-    grid, total = bins(text, width, height, nx, ny)
+    pattern = ENTRY if "overflow:" in text else VIOLATION
+    found = pattern.findall(text)
+    if len(found) != entries or not entries:
+        sys.exit(f"{report}: {len(found)} of {entries} entries parsed")
+    if pattern is VIOLATION:
+        counts = {}
+        for kind, *_, layer in found:
+            counts[(kind, layer)] = counts.get((kind, layer), 0) + 1
+        for (kind, layer), count in sorted(counts.items(), key=lambda item: -item[1]):
+            print(f"{count:8d}  {kind} on {layer}")
+    grid, total = bins(text, width, height, nx, ny, pattern)
     worst = max(max(row) for row in grid)
     scale = 6
     pixels = []
@@ -84,7 +95,8 @@ def main():
 
     marks = " .:-=+*#%@"
     step = max(1, nx // 80)
-    print(f"total overflow {total}, worst bin {worst}, bins {nx} x {ny} over {width} x {height} um")
+    what = "overflow" if pattern is ENTRY else "violations"
+    print(f"total {what} {total}, worst bin {worst}, bins {nx} x {ny} over {width} x {height} um")
     for row in reversed(grid[:: max(1, step)]):
         cells = [sum(row[i:i + step]) for i in range(0, nx, step)]
         print("|" + "".join(marks[min(9, int(9 * v / (worst * step) + 0.999))] if v else " " for v in cells) + "|")

@@ -26,7 +26,16 @@ view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(def_file, options, True)
+layout = db.Layout()
+layout.read(def_file, options)
+# filler cells would cover the placement of a finished layout
+top = layout.top_cell()
+fillers = [inst for inst in top.each_inst() if inst.cell.name.startswith("FILLER")]
+for inst in fillers:
+    inst.delete()
+if fillers:
+    print(f"{len(fillers)} filler cells left out")
+view.show_layout(layout, True)
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, width, width // 2)
