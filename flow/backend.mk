@@ -1,8 +1,9 @@
-# clock tree: the tree, its root delay and the macro branches, then repair at both corners
+# clock tree: the own trunk with local trees below it, its root delay and the
+# macro branches, then repair at both corners
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/cts.tcl flow/scan_leaves.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/scan_leaves.tcl $(SDC_FILES))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@rm -f $@

@@ -63,6 +63,10 @@ proc insert_before {load name {master BUFx4_ASAP7_75t_L}} {
   return $buffer
 }
 
+# The clock tree is the project's own trunk with local trees from the tree
+# builder below it (trunk.tcl), or the tree builder's alone.
+set own_trunk 1
+
 # tree
 # The tree builder would balance the macros' clock pins with the flops, and
 # the OCC controllers' own flops too, which clock straight off the ports.
@@ -169,7 +173,7 @@ puts "macro clock pins on trees of their own: $macro_pins"
 # It gets one copy for each group of about 64 registers, at the group's
 # centre, so that the copies sit one level down the main tree. The groups
 # come from a few rounds of k-means on the clock pins' positions.
-set group_size 64
+set group_size [expr {$own_trunk ? 32 : 64}]
 set copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -284,13 +288,26 @@ foreach inst [$block getInsts] {
     $inst swapMaster [$db findMaster AO22x2_ASAP7_75t_SL]
   }
 }
+# With the own trunk the OCC's gate drives the trunk's first wire, to the
+# core's centre: ICGx4 (ICGx2 took 63 ps of the OCC's share at SS).
+if {$own_trunk} {
+  foreach root [list $core_root $link_root] {
+    [[driver_of $root] getInst] swapMaster [$db findMaster ICGx4_ASAP7_75t_SL]
+  }
+}
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
 # No non-default rule: on the full design the global router spent hours
 # demoting the rules of congested clock nets one at a time, each time starting
 # its overflow loop again. The tree's wires keep to M5 and above.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+set cts_args [list -root_buf BUFx16f_ASAP7_75t_SL -buf_list $buffers \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none]
+if {$own_trunk} {
+  source [file join [file dirname [info script]] trunk.tcl]
+  # names, not a Tcl list: the tree builder splits the string at spaces
+  lappend cts_args -clk_nets [join $clk_nets " "]
+}
+clock_tree_synthesis {*}$cts_args
 foreach {inst location} $pinned {
   $inst setLocation {*}$location
 }
@@ -305,9 +322,16 @@ foreach name [dict keys $branches] {
 }
 set_propagated_clock [all_clocks]
 
-# A strong buffer beside each OCC takes the tree's top wires off the clock gate.
+# A strong buffer beside each OCC takes the tree's top wires off the clock
+# gate. The own trunk starts with such a buffer at the core's centre, which
+# then takes the root delay.
 set drivers {}
-foreach root [list $core_root $link_root] {
+if {$own_trunk} {
+  foreach name {core_trunk link_trunk} {
+    lappend drivers [$block findInst $name]
+  }
+}
+foreach root [expr {$own_trunk ? {} : [list $core_root $link_root]}] {
   set gate [driver_of $root]
   set drive [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "[$root getName]_drive"]
   $drive setLocation {*}[[$gate getInst] getLocation]

@@ -52,8 +52,17 @@ foreach corner {SS TT FF} {
 set out [open $::env(REPORTS)/6_final_corners.txt w]
 foreach corner {SS TT FF} {
   foreach check {max min} {
-    set worst [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1]
-    set worst [expr {[llength $worst] ? [format %.1f [sta::time_sta_ui [[lindex $worst 0] slack]]] : "none"}]
+    # each path group (clock) gives its own worst path: take the least
+    set worst "none"
+    foreach path [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1] {
+      set slack [sta::time_sta_ui [$path slack]]
+      if {$worst eq "none" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst ne "none"} {
+      set worst [format %.1f $worst]
+    }
     set ends [find_timing_paths -path_delay $check -scenes $corner -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
     set total 0.0
     foreach end $ends {

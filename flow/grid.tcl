@@ -15,8 +15,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # M6 runs along M8, so the mesh meets the M5 straps; the default via arrays
-# above M6 break the cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# above M6 break the cut spacing. Six rows at most: a stack over the whole
+# 1.6 um of an M8 strap leaves M6 pads 1.536 um tall, over the deck's
+# 0.64 um maximum M6 width (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro pins run along M4; the M5 straps cross them

@@ -389,3 +389,13 @@ and DRC need routing.
      - 33
      - 
      - *Detailed route, fill and stream of the placement with the table's readers beside it*
+   * - own clock trunk on the placement of RTL ``6940e01`` (trial)
+     - ``6940e01``
+     - clock tree, setup and hold repair
+     - -24
+     - -146
+     - +10.0
+     - 
+     - not run
+     - 
+     - *Own clock trunk on the placement with the table's readers beside it*

@@ -1,0 +1,160 @@
+# Own trunk: an H-tree of SLVT buffers for each functional clock, from the
+# OCC beside the clock port to the centre of the core and down by halves to
+# 32 leaves of about 40 x 40 um. The root's registers move onto their leaf's
+# net; its clock gates move onto a tap of their own at the leaf, fed from
+# the trunk node three levels up, so that a gate and the tree below it start
+# earlier than the registers beside it. The tree builder then makes only the
+# local trees: below each leaf and tap, below each clock gate with more than
+# 32 registers or registers spread over more than 80 um (half perimeter), the
+# cfg_clk tree and the macro branches. A smaller gate drives its registers
+# itself, as an ICGx4 above 16.
+#
+# Sourced by cts.tcl after the clock gate copies; sets clk_nets, the nets
+# for clock_tree_synthesis -clk_nets.
+
+namespace eval trunk {
+  variable depth 5
+  variable gate_up 3
+  variable small_gate 32
+  variable small_span 80.0
+  variable master BUFx16f_ASAP7_75t_SL
+
+  proc buffer {name x y parent} {
+    variable master
+    set block [ord::get_db_block]
+    set cell [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setLocation [expr {int($x - [$cell getWidth] / 2)}] [expr {int($y - [$cell getHeight] / 2)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $parent
+    [$inst findITerm Y] connect $net
+    return $net
+  }
+
+  proc is_gate {iterm} {
+    return [string match ICG* [[[$iterm getInst] getMaster] getName]]
+  }
+
+  # A node at the centre of BOX drives its two halves, or at depth 0 the
+  # SINKS ({iterm x y}) in BOX; CHAIN holds the nets above. Returns the
+  # nets that the tree builder is to buffer.
+  proc node {name box sinks depth parent chain} {
+    variable gate_up
+    lassign $box x0 y0 x1 y1
+    if {![llength $sinks]} {
+      return {}
+    }
+    set net [buffer $name [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $parent]
+    lappend chain $net
+    if {$depth == 0} {
+      set gates {}
+      foreach entry $sinks {
+        set iterm [lindex $entry 0]
+        if {[is_gate $iterm]} {
+          lappend gates $iterm
+        } else {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      set leaves [list $net]
+      if {[llength $gates]} {
+        set up [lindex $chain [expr {max(0, [llength $chain] - 1 - $gate_up)}]]
+        set tap [buffer ${name}g [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $up]
+        foreach iterm $gates {
+          $iterm disconnect
+          $iterm connect $tap
+        }
+        lappend leaves $tap
+      }
+      return $leaves
+    }
+    if {$x1 - $x0 >= $y1 - $y0} {
+      set axis 1
+      set mid [expr {($x0 + $x1) / 2}]
+      set boxes [list [list $x0 $y0 $mid $y1] [list $mid $y0 $x1 $y1]]
+    } else {
+      set axis 2
+      set mid [expr {($y0 + $y1) / 2}]
+      set boxes [list [list $x0 $y0 $x1 $mid] [list $x0 $mid $x1 $y1]]
+    }
+    set halves [list {} {}]
+    foreach entry $sinks {
+      set side [expr {[lindex $entry $axis] < $mid ? 0 : 1}]
+      lset halves $side [concat [lindex $halves $side] [list $entry]]
+    }
+    set leaves {}
+    foreach side {0 1} {
+      lappend leaves {*}[node $name$side [lindex $boxes $side] [lindex $halves $side] [expr {$depth - 1}] $net $chain]
+    }
+    return $leaves
+  }
+
+  proc build {root name} {
+    variable depth
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set sinks {}
+    foreach iterm [$root getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set leaves [node $name [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $sinks $depth $root {}]
+    puts "trunk $name: [llength $sinks] sinks, [llength $leaves] leaf and gate taps"
+    return $leaves
+  }
+
+  # true for a gate whose few registers lie close together; it is made an
+  # ICGx4 above 16 registers
+  proc drives_itself {gate net} {
+    variable small_gate
+    variable small_span
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set count [llength $xs]
+    if {!$count || $count > $small_gate} {
+      return 0
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $small_span} {
+      return 0
+    }
+    if {$count > 16} {
+      $gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+    }
+    return 1
+  }
+}
+
+set clk_nets {}
+foreach root [list $core_root $link_root] name {core_trunk link_trunk} {
+  lappend clk_nets {*}[lmap net [trunk::build $root $name] {$net getName}]
+}
+lappend clk_nets [$cfg_root getName]
+set self_driven 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL" || $net eq $core_root || $net eq $link_root} continue
+  if {[trunk::drives_itself $inst $net]} {
+    incr self_driven
+  } else {
+    lappend clk_nets [$net getName]
+  }
+}
+foreach name [dict keys $branches] {
+  lappend clk_nets "${name}_net"
+}
+set clk_nets [lsort -unique $clk_nets]
+puts "nets for the tree builder: [llength $clk_nets]; gates that drive their registers: $self_driven"
