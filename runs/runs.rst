@@ -399,3 +399,13 @@ and DRC need routing.
      - not run
      - 
      - *Own clock trunk on the placement with the table's readers beside it*
+   * - sign-off of the first routed layout
+     - ``6940e01``
+     - ``make signoff``, not ended when recorded
+     - -311 (SS, sign-off)
+     - -76,050
+     - FF -25.6 func, SS -391.7 shift
+     - 
+     - 86 M6.W.2, 8 LVS shorts
+     - 160,664
+     - *Sign-off of the first routed layout*

@@ -11,27 +11,28 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Layout after placement, RTL 6940e01](runs/place-13.png)
+![Routed layout, RTL 6940e01, fillers left out](runs/route-9.png)
 
-The design is **not signed off**, and no GDS has been made yet. The RTL
-of `6940e01` is placed within the placement bar (`runs/place-13.rst`:
-`core_clk` -0.8 ps, `link_clk` +2.5 ps in func and capture), has its
-clock tree (`runs/cts-6.rst`: `core_clk` -36.8 ps, `link_clk` -21.2 ps,
-hold +10.0 ps) and its global route (`runs/route-7.rst`: 1,372 tracks of
-thin overflow on M6, against 3,773 on the earlier RTL; setup -169.7 ps
-with global-route parasitics and no repair). The step that made it
-routable: the read multiplexers of the buffer manager's next-cell table
-are mapped as a module of their own and, with the lookups' group
-multiplexers, held beside the table during global placement, so that the
-table's 2,048 bits no longer cross the cell macros once per reader.
-Logic checks on the clock tree of the same RTL pass, `rtl` included
-(`runs/logic-2.rst`). Detailed routing of that global route converges
-(`runs/route-8.rst`: 91,081 violations after the first round, 25,278
-after the second, about 38 minutes a round) but was stopped in its third
-round and wrote no database; the ten rounds take about three and a half
-hours. `make signoff` takes the committed files from the tree to GDS, the
-own checks and the recorded sign-off run, and has not been run to its end
-on the full design.
+The design is **not signed off**. The RTL of `6940e01` has been taken to
+GDS for the first time (`runs/route-9.rst`): the detailed route ends with
+33 violations after its ten rounds (91,081 after the first), all nets
+routed, then fill, extraction and the stream. The first whole sign-off run
+on that layout (`runs/signoff-1.rst`; the flow of `b38ba19` made the
+layout) had not ended when these records landed, so it has no verdict and
+`runs/signoff.csv` does not exist yet; every check but the routing check
+had reported. What fails: setup, hold in shift and slew on the
+routed layout (no timing repair has run on routed parasitics), static IR
+drop (VDD 9.7 %, VSS 15.1 % against 3 %), the clock targets, 86 DRC
+markers of one rule in the grid's via stacks, and 8 shorts in LVS from the
+router's last violations; besides these, checks that now pass failed on
+pending rows written before there was a final netlist (listed in that
+record; the list is now up to date).
+
+Since that run, the clock-tree stage builds the project's own trunk
+(`runs/cts-7.rst`, a trial of the stage on the same placement: `core_clk`
+281.1 to 387.3 ps at SS against 374.6 to 499.1, setup after the tree -23.6
+ps against -36.8) and the grid's via stacks keep to six rows, the cause of
+the DRC markers. Neither has been through the rest of the flow yet.
 
 ## RTL freeze
 
@@ -64,54 +65,62 @@ estimates of the routed result.
 | Setup, shift | 0 ps | not reported at placement | |
 | Setup after the clock tree, SS, func | 0 ps | core_clk -36.8 ps on 140 endpoints, link_clk -21.2 ps on 10 (RTL `6940e01`, estimated parasitics) | `runs/cts-6.rst` |
 | Setup after global route, SS, func | 0 ps | core_clk -169.7 ps, link_clk -131.3 ps, no repair (RTL `6940e01`) | `runs/route-7.rst` |
-| Global-route overflow, detailed route violations | 0 | global route 1,372 tracks, all but 17 on M6; detailed route 25,278 after two of ten rounds, stopped (RTL `6940e01`) | `runs/route-7.rst`; `runs/route-8.rst` |
+| Setup and hold on the routed layout | 0 ps | setup -311.3 ps at SS on 1,571 endpoints (func and capture), -11.8 ps at TT; hold -25.6 ps at FF on 57 in func, and in shift -391.7 ps at SS on 236 endpoints; 2,707 pins over the slew limit at SS; no repair on routed parasitics (RTL `6940e01`) | `runs/signoff-1.rst` |
+| Global-route overflow, detailed route violations | 0 | global route 1,372 tracks, all but 17 on M6; detailed route 33 after ten rounds, all nets routed (RTL `6940e01`) | `runs/route-7.rst`; `runs/route-9.rst` |
+| DRC, LVS | clean | DRC: 86 markers of M6.W.2 in the 113 windows that the deck ran on (grid via stacks), 71,798 markers in 15 rules that stock blocks break too and that sign-off does not judge; LVS: 8 shorts | `runs/signoff-1.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 7,317 hold cells (RTL `6940e01`) | `runs/cts-6.rst` |
-| core_clk insertion, every sink | 280 to 350 ps | 374.6 to 499.1 ps at SS (TT 280.4 to 382.3, FF 229.2 to 318.7) | clock report on the tree of `runs/cts-6.rst` |
-| link_clk insertion | at most 350 ps | 432.6 ps at SS | same |
-| Skew per domain | 80 ps | core_clk 124.4 ps, link_clk 100.1 ps at SS | same |
-| OCC share of insertion | 50 ps | core_clk 91.1 ps, link_clk 84.6 ps at SS | same |
-| SRAM clock pins ahead of their flops | 40 to 60 ps | core_clk -74.9 to 51.2 ps, link_clk 9.1 to 61.1 ps at SS | same |
-| SLVT share | at most 35 % | 17.2 % of 169,781 instances, taps included, after the tree (RTL `6940e01`) | `scripts/slvt_check.sh` on the clock tree of `runs/cts-6.rst` |
-| Static IR drop per rail | 3 % | not measured yet | |
+| core_clk insertion, every sink | 280 to 350 ps | routed: 367.3 to 502.4 ps at SS (TT 274.8 to 395.5, FF 225.3 to 341.6); own trunk on the placement: 281.1 to 387.3 ps | clock report in `make signoff` on `runs/route-9.rst`; `runs/cts-7.rst` |
+| link_clk insertion | at most 350 ps | routed: 489.0 ps at SS; own trunk: 383.5 ps | same |
+| Skew per domain | 80 ps | routed: core_clk 135.1 ps, link_clk 140.3 ps at SS; own trunk: 106.1 ps and 140.6 ps | same |
+| OCC share of insertion | 50 ps | routed: core_clk 92.6 ps, link_clk 90.2 ps at SS; own trunk: 65.7 ps and 64.4 ps | same |
+| SRAM clock pins ahead of their flops | 40 to 60 ps | routed: core_clk -45.0 to 84.5 ps, link_clk 23.5 to 69.3 ps at SS; own trunk: 37.4 to 55.0 ps and 40.6 to 56.7 ps | same |
+| SLVT share | at most 35 % | 18.1 % of 160,664 instances in the final netlist (RTL `6940e01`) | `make check-own` in `make signoff` on `runs/route-9.rst` |
+| Static IR drop per rail | 3 % | VDD 9.7 %, VSS 15.1 % on the routed layout (RTL `6940e01`) | `runs/signoff-1.rst` |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `6940e01` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9400 | bench `workload`, `6940e01` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.9987 | bench `workload`, `6940e01` |
-| OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass | `make check-occ` on the synthesized netlist of `1fe9c0b` |
-| Scan shift through all 16 chains | pass | pass: 33,304 scan flops, chains of 131 to 2,375, ordered along the tree's leaves | `scripts/scan_check.sh` on the netlist of the tree of `runs/cts-3.rst`, written with the net names of flow `207a942` |
-| Four-state reset: no control output unknown | pass | pass: 29 outputs known from cycle 0 | `make check-reset` on the synthesized netlist of `1fe9c0b` |
+| OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass on the final netlist (OCC cone of 81 cells simulated) | `make check-own` in `make signoff` on `runs/route-9.rst` |
+| Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
+| Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
 | Bench, coverage, mutants | pass | pass: 12 runs; lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `6940e01` |
-| Gate-level bench | pass | clock-tree netlist of RTL `6940e01`: 24 of 24 | `runs/logic-2.rst` |
-| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the clock-tree netlist of RTL `6940e01`; 143 of 105,278 rtl compare points rest on random cycles | `runs/logic-2.rst` |
-| Clock-domain crossings and port structure | pass | pass on the clock-tree netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/logic-2.rst` |
+| Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-1.rst` |
+| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 133 of 105,278 rtl compare points rest on random cycles | `runs/signoff-1.rst` |
+| Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-1.rst` |
 | Instances | about 48,000 planned | 135,223 at `PENDING_ENTRIES` = 2 | synthesis of `6940e01`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
-- The layout is not routed yet. Detailed routing of the global route of
-  `runs/route-7.rst` (1,372 tracks of thin overflow on M6) left 91,081
-  violations after its first round and 25,278 after its second, about 38
-  minutes a round, and was stopped in its third (`runs/route-8.rst`). The
-  stage stops after ten rounds. Cell density reaches 93 to 96 % in 10 um
-  bins of the table's north-east corner, the south band and the north
-  band's west end, the likely places of what is left. No GDS, power, IR
-  drop, DRC, LVS or full sign-off run exists, and `runs/signoff.csv` has
-  not been written.
-- Setup after the tree misses on both clocks with estimated parasitics
-  (`core_clk` -36.8 ps at the crossbar input registers' clock-gate
-  enables, `link_clk` -21.2 ps at the receive discard counter;
-  `runs/cts-6.rst`), and with global-route parasitics, before any repair,
-  by -169.7 ps on the crossbar sender's loop through the next-cell table,
-  where weak drivers carry the select into the table's region and the
-  result back (`runs/route-7.rst`). Repair on the routed layout (`make
-  eco`) has not been run on this design.
-- The clock report fails at SS on the tree of `runs/cts-6.rst`: `core_clk`
-  insertion 374.6 to 499.1 ps against 280 to 350, skew 124.4 ps against
-  80, the OCC 91.1 ps against 50, `link_clk` up to 432.6 ps against 350,
-  and the macro clock pins lead their flops by -74.9 to 51.2 ps against 40
-  to 60. The tree builder balances its gate tree and its register tree
-  with delay buffers at the top and the register tree has seven levels
-  (`runs/cts-1.rst`); an own trunk is the next attempt. The figures have
-  stayed within 30 ps since `runs/cts-3.rst`.
+- Sign-off: the first whole run (`runs/signoff-1.rst`) is not a pass.
+  Setup misses at SS on the routed layout: no timing repair has run on
+  routed or global-route parasitics (the last repair ran after the tree).
+  `make eco` repairs setup and hold on the routed parasitics and lets the
+  router work again, and has not been run on this design; its database is
+  not yet what sign-off reads. Hold in shift misses by up to 391.7 ps on
+  236 endpoints (register port to the core's register flops), and 2,707
+  pins break the slew limit at SS, worst the SE pins of the clock-gate
+  copies that the tree stage makes (1.5 ns): nothing buffers their SE net.
+- Static IR drop on the routed layout is 9.7 % on VDD and 15.1 % on VSS
+  against 3 %: the worst points lie at the die's edges beyond the outer
+  bump rows and beside the clock root. The grid and the bump rows have not
+  been reworked; the six-row limit on the M5-M8 via stacks adds
+  resistance there.
+- The detailed route leaves 33 violations after its ten rounds, 26 of them
+  in one spot of the south band (x 137 to 161 um, y 34 to 44 um), and LVS
+  finds 8 shorts among them (`runs/route-9.rst`).
+- DRC: the grid's stacks of vias from the M5 straps to the M8 mesh left
+  M6 pads 1.536 um tall, over the 0.64 um maximum width of M6 (M6.W.2, 86
+  markers in the 113 of 561 windows that the deck ran on). The grid now
+  keeps those stacks to six rows (checked on a new floorplan: no M6 pad
+  over 0.64 um, both nets connected); the layout has not been rebuilt with
+  it. The deck's 71,798 markers in 15 rules that stock blocks break too are
+  not judged by sign-off and have not been read here.
+- The clock report fails at SS on the routed layout: `core_clk` 367.3 to
+  502.4 ps against 280 to 350, skew 135.1 ps against 80, the OCC 92.6 ps
+  against 50, `link_clk` up to 489.0 ps, macro leads -45.0 to 84.5 ps. The
+  own trunk (`runs/cts-7.rst`) brings `core_clk` to 281.1 to 387.3 ps and
+  the macro leads to 37.4 to 55.0 ps on the placement, still 37 ps over the
+  ceiling, with `link_clk` skew 140.6 ps; the latest registers sit two
+  local levels below a gate that sits two local levels below its tap.
 - The global-route probe on a placement database stopped once in its
   fourth extra round with GRT-0228, an edge usage that reads as a small
   negative number (`runs/place-12.rst`); with three rounds it ran. The
