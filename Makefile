@@ -62,7 +62,7 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 place: $(BUILD)/3_place.odb reports
 
 $(STAMPS)/place: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb flow/platform.tcl flow/timing.tcl flow/place.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/place.tcl $(SDC_FILES))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	@rm -f $@
@@ -72,7 +72,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 reports: $(REPORTS)/3_place_func.txt $(REPORTS)/3_place_capture.txt
 
 $(STAMPS)/3_place_%: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/report.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/report.tcl $(SDC_FILES))
 
 $(REPORTS)/3_place_%.txt: $(STAMPS)/3_place_%
 	$(call run,STAGE=3_place MODE=$* $(OPENROAD) flow/report.tcl,3_place_$*)

@@ -3,7 +3,7 @@
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/scan_leaves.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/scan_leaves.tcl $(SDC_FILES))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@rm -f $@

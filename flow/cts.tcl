@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] corners.tcl]
 
 read_db $::env(BUILD)/3_place.odb
 set_dont_use $dont_use
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] estimates.tcl]
 # tree wires run on M5 and above
 set_wire_rc -clock -layer M5
 read_mode_constraints $::env(SDC)

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] timing.tcl]
 
 read_db $::env(BUILD)/2_floorplan.odb
 set_dont_use $dont_use
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] estimates.tcl]
 read_constraints $::env(SDC)
 free_held_gates
 

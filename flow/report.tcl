@@ -5,7 +5,7 @@ set stage $::env(STAGE)
 set mode $::env(MODE)
 read_db $::env(BUILD)/$stage.odb
 set_dont_use $dont_use
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] estimates.tcl]
 read_constraints constraints/$mode.sdc
 free_held_gates
 estimate_parasitics -placement
