@@ -42,16 +42,15 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@
 	$(call run,openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_route)
 
-# repair on the routed parasitics: slew, setup and hold, then an incremental
-# route of what changed
+# repair on the routed parasitics by threshold swaps, which change no wire
 eco: $(BUILD)/5_2_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/layers.tcl flow/eco.tcl $(SDC_FILES),$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/5_route.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/vt_swap.tcl flow/eco.tcl $(SDC_FILES))
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
 	@rm -f $@
-	$(call run,openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/eco.tcl,5_2_eco)
+	$(call run,$(OPENROAD) flow/eco.tcl,5_2_eco)
 
 # finishing: fill, checks, netlist, DEF and parasitics
 finish: $(BUILD)/6_final.odb

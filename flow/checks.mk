@@ -5,7 +5,7 @@ SCAN_NETLIST ?= $(BUILD)/3_place.v
 SLVT_DESIGN ?= $(BUILD)/1_synth.v
 
 .PHONY: check-own check-occ check-scan check-reset check-slvt
-.PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy
+.PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy
 
 # every check runs, and any failure fails the target
 check-own:
@@ -78,3 +78,11 @@ check-reset-bad:
 check-slvt-bad:
 	@mkdir -p $(CHECKS)/slvt-bad
 	$(call expect_failure,scripts/slvt_check.sh tests/cases/slvt_heavy.v $(CHECKS)/slvt-bad,$(CHECKS)/slvt-bad,SLVT share 50.0%)
+
+# the ECO stage's threshold swaps on a toy: hold repaired, and a swap to
+# another outline refused
+check-swaps-toy:
+	@mkdir -p $(CHECKS)/swaps-toy
+	@PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit tests/cases/vt_swap_toy.tcl \
+	  > $(CHECKS)/swaps-toy/log.txt 2>&1 || { cat $(CHECKS)/swaps-toy/log.txt; exit 1; }
+	@grep -v '^\[INFO ODB' $(CHECKS)/swaps-toy/log.txt

@@ -210,13 +210,14 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, read in place.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: lock, design, bench, coverage and mutants, the flow through placement, the early sign-off check on the placed database and the floorplan check |
+| `.ci/run` | the test command: the threshold-swap toy, lock, design, bench, coverage and mutants, the flow through placement, the early sign-off check on the placed database and the floorplan check |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each writing its database under `build/` |
-| `make cts grt route eco finish gds views` | the stages after placement (`flow/backend.mk`): clock tree, global route, detailed route, repair on the extracted layout, fill and parasitics, stream, hand-off views |
+| `make cts grt route eco finish gds views` | the stages after placement (`flow/backend.mk`): clock tree, global route, detailed route, threshold swaps on the extracted layout, fill and parasitics, stream, hand-off views |
 | `make signoff` | the layout to GDS, the clock report, the own checks on the final netlist, the floorplan check and the recorded sign-off run |
 | `make clock-report` | insertion delay and skew of every domain at every sink, in func and capture, at SS, TT and FF |
 | `make model` | the two Murphi models of the crossbar protocol (outside CI) |
 | `make check-own` | the project's own netlist checks: OCC pulses, scan shift, four-state reset, SLVT share |
+| `make check-swaps-toy` | the ECO stage's threshold swaps on a toy netlist: a hold miss mended, a setup miss reduced, a swap to another outline refused |
 | `signoff run signoff/delphos_vca.toml` | the sign-off run |
 
 A stage is rerun when the content of its inputs changes. `build/` may be a
