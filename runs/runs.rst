@@ -459,3 +459,33 @@ and DRC need routing.
      - 70 (58 in one window)
      - 
      - *Detailed route of the rebuild with the new grid*
+   * - RC correlation on the rebuild
+     - ``6940e01``
+     - study of the routed database (no stage)
+     - -110.5 placement, -213.2 global route, -327.1 extracted
+     - 
+     - 
+     - 
+     - 
+     - 
+     - *Wire capacitance: estimates against extraction on the rebuild*
+   * - ECO with buffering on the rebuild
+     - ``6940e01``
+     - ECO stage, killed for lack of memory in its detailed route
+     - -30.9 (resizer's estimate)
+     - 
+     - 731 endpoints, 497 buffers
+     - 
+     - 3,284,872 at 30 % of round 0
+     - 
+     - *ECO stage with buffering on the extracted rebuild*
+   * - rebuild with calibrated estimates
+     - ``6940e01``
+     - GDS (ECO by threshold swaps)
+     - -85.6 tree, -86.4 global route, -213.5 extracted after the ECO
+     - -3,472 extracted
+     - FF -39.1 (558 endpoints, all checks)
+     - 836
+     - 311 (224 in one window)
+     - 155,812 instances, 61 %
+     - *Rebuild with calibrated placement estimates*
