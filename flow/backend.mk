@@ -46,10 +46,11 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 eco: $(BUILD)/5_2_eco.odb
 
 $(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/vt_swap.tcl flow/eco.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/5_route.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/eco_spef.tcl flow/vt_swap.tcl flow/eco.tcl $(SDC_FILES))
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
 	@rm -f $@
+	$(call run,$(OPENROAD) flow/eco_spef.tcl,5_2_eco_spef)
 	$(call run,$(OPENROAD) flow/eco.tcl,5_2_eco)
 
 # finishing: fill, checks, netlist, DEF and parasitics

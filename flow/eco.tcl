@@ -15,11 +15,7 @@ read_db $::env(BUILD)/5_route.odb
 set_dont_use $dont_use
 source $platform/setRC.tcl
 
-# parasitics of the routed layout
-# The kit has one set of extraction rules, so one SPEF serves every corner.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/5_route.spef
+# parasitics of the routed layout, extracted by eco_spef.tcl
 foreach corner {SS TT FF} {
   read_spef -corner $corner $::env(BUILD)/5_route.spef
 }
