@@ -173,7 +173,12 @@ puts "macro clock pins on trees of their own: $macro_pins"
 # It gets one copy for each group of about 64 registers, at the group's
 # centre, so that the copies sit one level down the main tree. The groups
 # come from a few rounds of k-means on the clock pins' positions.
+# A small gate whose registers spread far gets copies too, one for every
+# 40 um of their extent: the 128 release-record gates (23 registers each,
+# spread over 112 um) all sat at nearly the same centre, and their trees
+# crowded one window of the core past routing.
 set group_size [expr {$own_trunk ? 32 : 64}]
+set group_extent [expr {40 * [$block getDbUnitsPerMicron]}]
 set copies 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -193,8 +198,13 @@ foreach inst [$block getInsts] {
     lappend points [list $x $y]
   }
   set count [llength $sinks]
-  if {$count <= 1.5 * $group_size} continue
-  set groups [expr {int(ceil($count / double($group_size)))}]
+  if {!$count} continue
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set extent [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$count <= 1.5 * $group_size && $extent <= 2 * $group_extent} continue
+  set groups [expr {max(int(ceil($count / double($group_size))), min($count / 4, int($extent / $group_extent)))}]
+  if {$groups < 2} continue
 
   set order [lsort -integer -indices -index 0 $points]
   set centres {}
