@@ -137,6 +137,21 @@ that the routed tree clocks 50 to 60 ps after the registers' mean
 arrival, the reference of their port budget. They need delay cells, which
 the ECO stage does not place.
 
+Clock report on the finished layout (``make clock-report``, extracted
+parasitics, func; capture gives the same figures)::
+
+    clock     scene  sinks earliest   latest    skew    occ lead_min lead_max
+    core_clk  SS     24047    293.8    466.5   172.8   65.7    56.1    86.9
+    core_clk  TT     24047    236.6    379.9   143.3   44.3    48.2    74.0
+    link_clk  SS      9450    267.2    448.1   180.9   67.9    45.0    72.0
+    cfg_clk   SS       133    538.5    581.2    42.7   31.4       -       -
+
+The same tree, built by the same script in *Rebuild with the new grid:
+placement, tree and global route*, read 280.0 to 384.0 ps and 104.0 ps of
+skew for ``core_clk`` on placement parasitics. Routed, the latest sinks
+come 82 ps later. The clock report of this build's tree database was not
+taken.
+
 The violation hot spot
 ----------------------
 

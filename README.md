@@ -11,38 +11,36 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Routed layout of the rebuild with the new grid, RTL 6940e01, fillers left out](runs/route-10.png)
+![Finished layout of the rebuild with calibrated estimates, RTL 6940e01, fillers left out](runs/route-11.png)
 
 The design is **not signed off**. The RTL of `6940e01` has been taken to
-GDS once (`runs/route-9.rst`, flow of `b38ba19`), and sign-off has run on
-that layout twice (`runs/signoff-1.rst`, `runs/signoff-2.rst`). What fails
-there: setup at SS and hold in shift (no repair on routed parasitics, and
-a `cfg_clk` tree some 400 ps ahead of the core tree in shift), slew on the
-SE nets of the clock-gate copies, static IR drop (VDD 9.7 %, VSS 15.1 %
-against 3 %), the clock targets, 86 DRC markers of one rule in the grid's
-via stacks, and 8 shorts in LVS from the router's last violations.
+GDS twice. The latest layout (`runs/route-11.rst`, flow of `9ed4fb0`)
+comes from placement and tree repair against calibrated wire estimates
+(`runs/rc-1.rst`) and an ECO stage that swaps thresholds on the extracted
+layout. On it, setup misses by 213.5 ps at SS on 97 endpoints (one net
+group that synthesis buffered with BUFx2), hold by up to 39.1 ps at FF
+(neighbour inputs among them), and the detailed route leaves 311
+violations, 224 of them under the 128 release-record clock gates, which
+placement clustered in one window. Sign-off has run on this layout only
+in groups (`--only`), not as a whole, so there is no verdict; the older
+layout's two runs are `runs/signoff-1.rst` and `runs/signoff-2.rst`.
 
-The flow has changed since, each change traced to those reports:
+Since the first layout, each change traced to a report:
 
 - The grid adds M7 straps, an M8 strap of each net every 10 um and a
-  fourth bump row (`runs/grid-1.rst`: in a static study of the routed
-  layout the worst drop fell from 96.4 and 83.0 mV to 18.0 and 18.9 mV),
-  and its via stacks keep to six rows (the DRC markers).
+  fourth bump row (`runs/grid-1.rst`), and its via stacks keep to six rows
+  (the M6.W.2 markers of the first layout).
 - The clock-tree stage builds the project's own trunk (`runs/cts-7.rst`)
-  and delays the `cfg_clk` tree to the core tree's arrival in shift; shift
-  hold on the new tree database misses only at FF, by at most 4.4 ps
+  and delays the `cfg_clk` tree to the core tree's arrival in shift
   (`runs/cts-8.rst`).
 - `repair_design` runs with `scan_en` and `test_mode` free, so their nets
   are repaired too.
-- An ECO stage repairs slew, setup and hold on the extracted layout
-  between the detailed route and finishing (`runs/eco-1.rst`, a trial on
-  the old layout: setup -279.2 to -110.7 ps before it was stopped).
-
-A rebuild with these changes has been routed (`runs/cts-8.rst`,
-`runs/route-10.rst`: 70 violations left after ten rounds, 58 of them in one
-window of the south band, all nets routed). Its ECO stage had just started
-when these records landed; finishing, the stream and sign-off have not run
-on it.
+- Placement and the tree stage estimate signal wires at 1.3 times the
+  kit's RC, the fit of extracted to estimated capacitance on the rebuild
+  (`runs/rc-1.rst`): setup at global route went from -213.2 to -86.4 ps.
+- The ECO stage on the extracted layout swaps thresholds only, since an
+  ECO that adds cells needs the whole detailed route again at this size
+  (`runs/eco-2.rst`).
 
 ## RTL freeze
 
@@ -69,23 +67,23 @@ estimates of the routed result.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS, func and capture, core_clk | 0 ps (placement aim -47 ps) | placement: -0.8 ps in func and capture (RTL `6940e01`); -33.8 ps before the lookups' group multiplexers joined the table | `runs/place-13.rst`; `runs/place-12.rst` |
-| Setup, func and capture, link_clk | 0 ps (placement aim -50 ps) | placement: +2.5 ps in func and capture (RTL `6940e01`) | `runs/place-13.rst` |
+| Setup, SS, func and capture, core_clk | 0 ps | placement, calibrated estimate: -137.5 ps in func, -137.5 ps in capture (the kit's estimate had read -0.8 ps) | `runs/route-11.rst`; `runs/place-13.rst` |
+| Setup, func and capture, link_clk | 0 ps | placement, calibrated estimate: -103.1 ps in func and capture | `runs/route-11.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | placement: +2,154 ps, +4,654 ps | same |
 | Setup, shift | 0 ps | not reported at placement | |
-| Setup after the clock tree, SS, func | 0 ps | core_clk -23.7 ps on 49 endpoints, link_clk -21.2 ps on 12 (RTL `6940e01`, estimated parasitics, new grid and tree) | `runs/cts-8.rst` |
-| Setup after global route, SS, func | 0 ps | core_clk -213.2 ps, link_clk -95.8 ps, no repair (RTL `6940e01`) | `runs/cts-8.rst` |
-| Setup and hold on the routed layout | 0 ps | rebuild, extracted, before the ECO stage's repair: core_clk -327.1 ps on 997 endpoints (47.0 ns in all), link_clk -102.8 ps on 14. Old layout at sign-off: setup -311.3 ps at SS on 1,571 endpoints, -11.8 ps at TT; hold -25.6 ps at FF on 57 in func, and in shift -391.7 ps at SS on 236 endpoints; 2,707 pins over the slew limit at SS. The ECO stage, tried on the old layout, reached -110.7 ps on 23 endpoints before its detailed route was stopped | `runs/route-10.rst`; `runs/signoff-2.rst`; `runs/eco-1.rst` |
-| Global-route overflow, detailed route violations | 0 | rebuild: global route 619 tracks, 599 on M6; detailed route 70 after ten rounds, all nets routed (RTL `6940e01`); old layout: 1,372 and 33 | `runs/cts-8.rst`; `runs/route-10.rst`; `runs/route-9.rst` |
-| DRC, LVS | clean | DRC: 86 markers of M6.W.2 in the 113 windows that the deck ran on (grid via stacks), 71,798 markers in 15 rules that stock blocks break too and that sign-off does not judge; LVS: 8 shorts | `runs/signoff-1.rst` |
-| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,943 hold cells (RTL `6940e01`); in shift, read on the same database: no miss at SS, 3 at FF (worst -4.4 ps) | `runs/cts-8.rst` |
-| core_clk insertion, every sink | 280 to 350 ps | new tree, placement parasitics: 280.0 to 384.0 ps at SS (TT 225.6 to 303.5); old layout routed: 367.3 to 502.4 ps | `runs/cts-8.rst`; clock report in `make signoff` on `runs/route-9.rst` |
-| link_clk insertion | at most 350 ps | new tree: 381.5 ps at SS; old layout routed: 489.0 ps | same |
-| Skew per domain | 80 ps | new tree: core_clk 104.0 ps, link_clk 124.4 ps at SS; old layout routed: 135.1 ps and 140.3 ps | same |
-| OCC share of insertion | 50 ps | new tree: core_clk 65.7 ps, link_clk 64.4 ps at SS; old layout routed: 92.6 ps and 90.2 ps | same |
-| SRAM clock pins ahead of their flops | 40 to 60 ps | new tree: core_clk 39.8 to 56.7 ps, link_clk 37.1 to 61.9 ps at SS; old layout routed: -45.0 to 84.5 ps and 23.5 to 69.3 ps | same |
-| SLVT share | at most 35 % | 18.1 % of 160,664 instances in the final netlist (RTL `6940e01`) | `make check-own` in `make signoff` on `runs/route-9.rst` |
-| Static IR drop per rail | 3 % | sign-off on the old layout: VDD 9.7 %, VSS 15.1 % (RTL `6940e01`); the new grid has not been through sign-off (a static study of its own gives a fifth of the old grid's drop) | `runs/signoff-2.rst`; `runs/grid-1.rst` |
+| Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -85.6 ps on 565 endpoints, link_clk -31.5 ps on 14; with the record-gate copies -86.0 ps and -31.6 ps | `runs/route-11.rst`; `runs/cts-9.rst` |
+| Setup after global route, SS, func | 0 ps | core_clk -86.4 ps on 198 endpoints, link_clk +3.9 ps; with the record-gate copies -39.3 ps on 116 and -27.8 ps | `runs/route-11.rst`; `runs/cts-9.rst` |
+| Setup and hold on the routed layout | 0 ps | extracted, after the ECO stage's threshold swaps: setup at SS core_clk -213.5 ps on 97 endpoints (-3.5 ns; -213.3 ps on 301 before the swaps), link_clk +19.3 ps; TT +44.6 ps, FF +100.7 ps; hold -16.4 ps at SS, -30.3 ps at TT, -39.1 ps at FF on 558 endpoints (finishing report, every path group). Sign-off's timing check has not finished on this layout | `runs/route-11.rst` |
+| Global-route overflow, detailed route violations | 0 | global route 836 tracks (812 on M6), detailed route 311 after ten rounds, 224 of them under the clustered record gates; with the record-gate copies, global route 380 (detailed route not finished) | `runs/route-11.rst`; `runs/cts-9.rst` |
+| DRC, LVS | clean | DRC in 113 of 561 windows: no M6.W.2 marker left; 10 rules fail, V1.M2.EN.2 30,916 (patches lost in the ECO database, since mended in the flow), M3.S.6 3,580, M2.S.6 715 and 7 more with 40 markers, most in the record-gate window; 121,348 markers in 18 rules that stock blocks break too, not judged. LVS: 36 shorts, 38 wires on M2 missing from the GDS. Routing: corner spacing of the technology LEF fails on M2 to M7 | `runs/signoff-3.rst` |
+| Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,236 hold cells (placement estimate); 5,770 with the record-gate copies | `runs/route-11.rst`; `runs/cts-9.rst` |
+| core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 293.8 to 466.5 ps at SS (TT 236.6 to 379.9) | `make clock-report` on `runs/route-11.rst` |
+| link_clk insertion | at most 350 ps | routed: 448.1 ps at SS | same |
+| Skew per domain | 80 ps | routed: core_clk 172.8 ps, link_clk 180.9 ps, cfg_clk 42.7 ps at SS | same |
+| OCC share of insertion | 50 ps | routed: core_clk 65.7 ps, link_clk 67.9 ps at SS | same |
+| SRAM clock pins ahead of their flops | 40 to 60 ps | routed: core_clk 56.1 to 86.9 ps, link_clk 45.0 to 72.0 ps at SS | same |
+| SLVT share | at most 35 % | 17.0 % of 155,812 instances in the final netlist | `make check-slvt` on `runs/route-11.rst` |
+| Static IR drop per rail | 3 % | sign-off: VDD 1.40 % (9.8 mV), VSS 1.16 % (8.1 mV), at 116.6 mW on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-3.rst` |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `6940e01` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9400 | bench `workload`, `6940e01` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.9987 | bench `workload`, `6940e01` |
@@ -100,40 +98,47 @@ estimates of the routed result.
 
 ## What is open
 
-- Sign-off: no run is a pass. The runs so far read the old layout
-  (`runs/signoff-2.rst`), made before timing repair on routed parasitics,
-  the new grid, the trunk and the shift fixes. The rebuild with them is
-  routed; its ECO stage, finishing and sign-off are still to run. The ECO stage needs
-  about 30 GB of memory, and a whole sign-off run on a routed layout about
-  8 hours, most of it a single-threaded audit of the constraints at func
-  and SS (`runs/signoff-2.rst`), so `make signoff` from a clean checkout
-  does not fit in one working day.
-- Setup: the tree stage leaves -23.7 ps, and the global route reads -213.2
-  ps on `core_clk` (`runs/cts-8.rst`). On the old layout the ECO stage's
-  repair on extracted parasitics resized cells only and stopped at -110.7
-  ps (`runs/eco-1.rst`). Closing setup on the routed layout will need
-  repair with buffering, or repair at the global route, which an earlier
-  trial found too slow in its incremental mode.
-- Static IR drop: the new grid (M7 straps, denser M8 mesh, four bump rows)
-  reads a fifth of the old grid's drop in the project's own static study
-  (`runs/grid-1.rst`), which is not sign-off's analysis. It departs from
-  the plan's grid (straps on M5 and M6 only) and takes about a tenth of
-  the M7 tracks; the change has not been through a design review.
-- The detailed route leaves violations: 33 on the old layout, with 8
-  shorts among them in LVS (`runs/route-9.rst`), and 70 on the rebuild
-  (`runs/route-10.rst`), most of them in both cases in one window of the
-  south band (x 140 to 160 um, y 20 to 40 um) whose cause has not been
-  read from the layout.
-- DRC: the old grid's stacks of vias from M5 to M8 broke M6.W.2 (86
-  markers in the 113 of 561 windows that the deck ran on). The new grid
-  keeps the stacks to six rows and has no M6 shape taller or M7 shape wider
-  than 0.64 um on its floorplan. The deck's 71,798 markers in 15 rules that
-  stock blocks break too are not judged by sign-off and have not been read.
-- The clock targets still fail on the new tree (`runs/cts-8.rst`):
-  `core_clk` 280.0 to 384.0 ps at SS against 280 to 350, skew 104.0 ps
-  against 80, the OCC 65.7 ps against 50, `link_clk` up to 381.5 ps with
-  124.4 ps of skew, macro leads down to 37.1 ps against 40. The OCC and
-  the first trunk wire take 137 ps, and the trunk five levels below that.
+- Sign-off: no whole run has been made on a layout with the new grid,
+  trunk and calibrated estimates; the latest layout went through sign-off
+  in three groups (`runs/signoff-3.rst`), and its timing group was still
+  in the constraint audit when these records landed. A whole sign-off run
+  on a routed layout takes 5 to 8 hours, most of it a single-threaded
+  audit of the constraints at func and SS, and the layout about 2.5 hours,
+  so `make signoff` from a clean checkout does not fit in one working day.
+- Setup on the routed layout: -213.5 ps at SS on one net group, two BUFx2
+  that synthesis gave a fanout of 10 and that drive 79.9 and 45.9 fF of
+  routed wire (`runs/route-11.rst`). The ECO stage swaps thresholds only,
+  because an ECO that adds or resizes cells needs the whole detailed route
+  again at this size (`runs/eco-2.rst`); such nets must be sized before
+  routing. The flow does no repair at global route.
+- Hold on the routed layout: -39.1 ps at FF, among others on the neighbour
+  inputs, whose flops the routed tree clocks 50 to 60 ps after the mean
+  arrival that their port budget counts from. The tree stage's hold repair
+  met +10 ps on placement parasitics; the ECO stage cannot add delay cells.
+- The detailed route leaves 311 violations on the latest layout, 224 of
+  them under the 128 release-record clock gates that placement put in one
+  window (`runs/route-11.rst`). The tree stage now copies such gates
+  (`runs/cts-9.rst`), which halved the global-route overflow; the detailed
+  route of that database had not ended when these records landed.
+- DRC and LVS on the latest layout (`runs/signoff-3.rst`): the grid's
+  M6.W.2 markers are gone; the V1 enclosure markers came from the ECO
+  stage, which dropped the router's patches and has since been mended; the
+  rest of the markers, the 36 shorts and 38 M2 wires missing from the GDS
+  have not been read one by one. The deck's 121,348 markers in 18 rules
+  that stock blocks break too are not judged by sign-off and have not been
+  read. The routing check's corner spacing on M2 to M7 has not been read
+  either.
+- The grid (M7 straps, denser M8 mesh, four bump rows) meets the static
+  drop bar at sign-off (VDD 1.40 %, VSS 1.16 %). It departs from the plan's
+  grid (straps on M5 and M6 only) and takes about a tenth of the M7 tracks;
+  the change has not been through a design review.
+- The clock targets fail on the routed tree: `core_clk` 293.8 to 466.5 ps
+  at SS against 280 to 350, skew 172.8 ps against 80, the OCC 65.7 ps
+  against 50, `link_clk` up to 448.1 ps with 180.9 ps of skew, macro leads
+  up to 86.9 ps against 60. On placement parasitics the same tree read
+  280.0 to 384.0 ps (`runs/cts-8.rst`): the estimate of the clock wires
+  is short too, and the tree of the record-gate copies has not been
+  measured.
 - Shift hold at FF on the new tree: -4.4 and -3.3 ps on the removal check
   of the `cfg_clk` reset synchronizer from `cfg_rst_n`, -0.3 ps on
   `reg_wdata[24]`. The flow repairs hold in functional mode only.
@@ -196,7 +201,9 @@ estimates of the routed result.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
 - `.ci/run` runs the bench, coverage, mutants and the flow through
-  placement, and takes about 50 minutes, well over the 20-minute aim.
+  placement, and takes about 50 minutes, well over the 20-minute aim. CI
+  needs the flow only through global placement, but placement is one
+  stage, and CI cannot stop after global placement without a split of it.
 
 ## Tools
 
