@@ -489,3 +489,23 @@ and DRC need routing.
      - 311 (224 in one window)
      - 155,812 instances, 61 %
      - *Rebuild with calibrated placement estimates*
+   * - sign-off groups on the rebuild
+     - ``6940e01``
+     - ``signoff --only`` on the finished layout: power, decks, timing
+     - 
+     - 
+     - 
+     - 
+     - 10 deck rules, 36 shorts; IR VDD 1.40 %, VSS 1.16 %
+     - 
+     - *Sign-off in groups on the rebuild with calibrated estimates*
+   * - record-gate copies
+     - ``6940e01``
+     - global route
+     - -86.0 tree, -39.3 global route
+     - -1,572 global route
+     - 5,770 hold cells
+     - 380
+     - 
+     - 
+     - *Copies of the release-record clock gates*
