@@ -58,7 +58,13 @@ of the flow: the ECO stage extracted the routed layout and then wrote its
 database, and the extraction had dropped the router's patches (36,502 on
 the first 20,000 nets of the routed database, none in the ECO database).
 The M2 enclosure markers of V1 are the first sign of it. The ECO stage now
-extracts in a session of its own (``bbcd685``).
+extracts in a session of its own (``bbcd685``). Run again from the same
+routed database with that flow, it gives the same timing and swaps, and
+its database and the finished one keep the 36,502 patches of the first
+20,000 nets (counted by a scratch script that is not in the repository).
+The decks have not been run again on that layout: the run was stopped
+for lack of memory beside the detailed route of *Copies of the
+release-record clock gates*.
 
 Timing
 ------
