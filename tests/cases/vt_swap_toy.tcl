@@ -22,24 +22,22 @@ set_wire_rc -clock -resistance 3e-2 -capacitance 1.7e-1
 
 set block [ord::get_db_block]
 set before [instance_masters $block]
-set slack_before [worst_slack min -to [get_pins capture/D]]
-vt_swaps hold 5 10 60
-set slack_after [worst_slack min -to [get_pins capture/D]]
-puts [format "hold %.1f ps before, %.1f ps after" $slack_before $slack_after]
-if {!($slack_before < 0 && $slack_after > $slack_before)} {
-  error "hold swaps did not improve hold"
+# a miss on the path, which the swaps must reduce
+proc expect_gain {check delay} {
+  set before [worst_slack $delay -to [get_pins capture/D]]
+  vt_swaps $check 5 [expr {$check eq "hold" ? 10 : 5}] 60
+  set after [worst_slack $delay -to [get_pins capture/D]]
+  puts [format "%s %.1f ps before, %.1f ps after" $check $before $after]
+  if {!($before < 0 && $after > $before)} {
+    error "$check swaps did not improve $check"
+  }
 }
+expect_gain hold min
 
 # the same path against a short period
 set_clock_latency 0 [get_pins capture/CLK]
 create_clock -period 60 [get_ports clk]
-set slack_before [worst_slack max -to [get_pins capture/D]]
-vt_swaps setup 5 5 60
-set slack_after [worst_slack max -to [get_pins capture/D]]
-puts [format "setup %.1f ps before, %.1f ps after" $slack_before $slack_after]
-if {!($slack_before < 0 && $slack_after > $slack_before)} {
-  error "setup swaps did not improve setup"
-}
+expect_gain setup max
 puts "swaps [check_swaps $block $before]"
 
 replace_cell [get_cells stage1] INVx2_ASAP7_75t_R
