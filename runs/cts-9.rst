@@ -3,7 +3,7 @@ Copies of the release-record clock gates
 
 The tree stage of ``c796882`` on the placement of *Rebuild with
 calibrated placement estimates* (RTL ``6940e01``, 8 threads, 12 for the
-global route), in a build folder of its own, judged at global route.
+global route), in a build folder of its own, judged at global route and then routed.
 
 Cause
 -----
@@ -63,10 +63,24 @@ Global route, as the stage printed it::
 The window's figures were read from the global-route database by a
 scratch script that is not in the repository.
 
+Detailed route
+--------------
+
+``make route`` on this database (12 threads, 56 min with pin access, at
+most 28.7 GB), violations after each round::
+
+    round        0       1       2       3      4    5    6    7   8   9   final check
+    violations   83,543  21,956  20,091  1,862  642  241  102  24  17  10  9
+
+against 311 left by *Rebuild with calibrated placement estimates*. All
+nets are routed. The nine left are on M3 (three shorts, six spacing), one
+each at scattered places along the south band and one at the north edge,
+none in the former record-gate window.
+
 What is open
 ------------
 
 ``link_clk`` lost 31.7 ps at global route, and the copies cost 534 more
-hold buffers. The detailed route of this database was started when this
-record was written; the insertion delay and skew of the new tree have not
-been measured.
+hold buffers. The ECO stage, finishing, the stream and sign-off of this
+layout had not run when this record was written, and the insertion delay
+and skew of the new tree have not been measured.

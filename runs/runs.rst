@@ -501,11 +501,11 @@ and DRC need routing.
      - *Sign-off in groups on the rebuild with calibrated estimates*
    * - record-gate copies
      - ``6940e01``
-     - global route
+     - detailed route
      - -86.0 tree, -39.3 global route
      - -1,572 global route
      - 5,770 hold cells
      - 380
-     - 
+     - 9
      - 
      - *Copies of the release-record clock gates*

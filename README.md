@@ -74,7 +74,7 @@ estimates of the routed result.
 | Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -85.6 ps on 565 endpoints, link_clk -31.5 ps on 14; with the record-gate copies -86.0 ps and -31.6 ps | `runs/route-11.rst`; `runs/cts-9.rst` |
 | Setup after global route, SS, func | 0 ps | core_clk -86.4 ps on 198 endpoints, link_clk +3.9 ps; with the record-gate copies -39.3 ps on 116 and -27.8 ps | `runs/route-11.rst`; `runs/cts-9.rst` |
 | Setup and hold on the routed layout | 0 ps | extracted, after the ECO stage's threshold swaps: setup at SS core_clk -213.5 ps on 97 endpoints (-3.5 ns; -213.3 ps on 301 before the swaps), link_clk +19.3 ps; TT +44.6 ps, FF +100.7 ps; hold -16.4 ps at SS, -30.3 ps at TT, -39.1 ps at FF on 558 endpoints (finishing report, every path group). Sign-off's timing check has not finished on this layout | `runs/route-11.rst` |
-| Global-route overflow, detailed route violations | 0 | global route 836 tracks (812 on M6), detailed route 311 after ten rounds, 224 of them under the clustered record gates; with the record-gate copies, global route 380 (detailed route not finished) | `runs/route-11.rst`; `runs/cts-9.rst` |
+| Global-route overflow, detailed route violations | 0 | global route 836 tracks (812 on M6), detailed route 311 after ten rounds, 224 of them under the clustered record gates; with the record-gate copies, global route 380 and detailed route 9, all nets routed | `runs/route-11.rst`; `runs/cts-9.rst` |
 | DRC, LVS | clean | DRC in 113 of 561 windows: no M6.W.2 marker left; 10 rules fail, V1.M2.EN.2 30,916 (patches lost in the ECO database, since mended in the flow), M3.S.6 3,580, M2.S.6 715 and 7 more with 40 markers, most in the record-gate window; 121,348 markers in 18 rules that stock blocks break too, not judged. LVS: 36 shorts, 38 wires on M2 missing from the GDS. Routing: corner spacing of the technology LEF fails on M2 to M7 | `runs/signoff-3.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,236 hold cells (placement estimate); 5,770 with the record-gate copies | `runs/route-11.rst`; `runs/cts-9.rst` |
 | core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 293.8 to 466.5 ps at SS (TT 236.6 to 379.9) | `make clock-report` on `runs/route-11.rst` |
@@ -118,8 +118,9 @@ estimates of the routed result.
 - The detailed route leaves 311 violations on the latest layout, 224 of
   them under the 128 release-record clock gates that placement put in one
   window (`runs/route-11.rst`). The tree stage now copies such gates
-  (`runs/cts-9.rst`), which halved the global-route overflow; the detailed
-  route of that database had not ended when these records landed.
+  (`runs/cts-9.rst`): the global-route overflow fell from 836 to 380, and
+  the detailed route of that database leaves 9 violations, all nets
+  routed. Its ECO stage, finishing and sign-off have not run.
 - DRC and LVS on the latest layout (`runs/signoff-3.rst`): the grid's
   M6.W.2 markers are gone; the V1 enclosure markers came from the ECO
   stage, which dropped the router's patches and has since been mended; the
