@@ -23,9 +23,10 @@ group that synthesis buffered with BUFx2), hold by up to 39.1 ps at FF
 violations, 224 of them under the 128 release-record clock gates, which
 placement clustered in one window; with copies of those gates the
 detailed route of the next database leaves 9 (`runs/cts-9.rst`), and its
-ECO stage, finishing and sign-off are still to run. Sign-off has run on this layout only
-in groups (`--only`), not as a whole, so there is no verdict; the older
-layout's two runs are `runs/signoff-1.rst` and `runs/signoff-2.rst`.
+ECO stage, finishing and sign-off are still to run. Sign-off has run on
+the finished layout only in groups (`--only`, `runs/signoff-3.rst`), not
+as a whole, so there is no verdict; the first layout's two runs are
+`runs/signoff-1.rst` and `runs/signoff-2.rst`.
 
 Since the first layout, each change traced to a report:
 
