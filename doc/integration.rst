@@ -97,12 +97,13 @@ cycles). This clears the state shared between ``core_clk`` and
 resets may then be released in any order.
 
 Each domain leaves reset two cycles of its own clock after its reset pin
-rises. Inputs in those two cycles are ignored, so the link layer sends no
-receive beat before the third ``link_clk`` cycle after ``link_rst_n``
-rises. The register master holds ``reg_req`` until ``reg_ack``, and the
+rises, and its inputs are ignored until then. The first receive beat may be
+sampled at the fourth rising ``link_clk`` edge after ``link_rst_n`` rises.
+The register master holds ``reg_req`` until ``reg_ack``, and the
 neighbours follow ``xbar_ready_out``, so neither needs a rule of its own.
 
 A reset of one domain alone is allowed at any time, also in mid-traffic.
+Its pulse must last at least four cycles of that domain's clock.
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +112,16 @@ A reset of one domain alone is allowed at any time, also in mid-traffic.
      - Neighbour slices
      - Link layer
    * - ``link_rst_n``
-     - TLPs that crossed before the reset are still forwarded. The egress
-       offers nothing until flow control has been initialised again, and
-       neighbours see no offers from it until then.
+     - A TLP whose last beat was sampled before ``link_rst_n`` fell is
+       forwarded. The egress stops offering soon after the fall (see
+       *Delphos-VCA interface*, section Credits) and offers nothing more
+       until flow control has been initialised again.
      - The TLP being received is dropped and counts as not received, so
        its credits never appear on ``rx_fc_freed_*``. The freed counts read
        0 during the reset and resume their cumulative value after it. The
        link layer runs InitFC again with only the free credits (below) and
        presents the partner's new limits from zero. Beats of TLPs offered
-       before the reset still appear on ``tx_`` and must be taken.
+       before the egress stopped still appear on ``tx_`` and must be taken.
    * - ``core_rst_n``
      - ``xbar_ready_out`` falls. Each neighbour clears its entries towards
        and from this slice, ends a TLP being received from it with the
@@ -171,6 +173,7 @@ not check.
 
 * Send receive TLPs only within those credits, at most one beat per
   ``link_clk`` cycle. The block never pushes back.
+* Send no TLP whose Length exceeds 128 dwords, other than a read request.
 * After a ``link_clk`` reset, advertise only the free credits, which are
   the initial credits minus those received and not yet freed. ``rx_fc_freed_*`` count
   from the last time ``core_rst_n`` and ``link_rst_n`` were low together.

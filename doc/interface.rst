@@ -35,7 +35,9 @@ is 1, except the resets, which are active low. A "beat" is 64 bytes. Dword
      - 2
      - completions with and without data
 
-Code 3 is never used on any port.
+Code 3 is never used on any port. Locked reads and locked completions are
+forwarded as memory reads and completions. AtomicOp requests are discarded
+on receive (see Receive path).
 
 Ports
 -----
@@ -472,8 +474,12 @@ only when all of the following hold, and otherwise lets it lapse:
 * no older unsent entry of the same neighbour and VC holds a TLP that the
   offered one must not pass (see Ordering).
 
+An accepted entry counts as unsent until its first beat is on
+``xbar_out_beat``.
+
 An egress that sees the offer lapse may offer the same or another entry
-again. An egress offers at most one TLP per cycle in all, and times offers
+again. The egress offers an entry again only after its previous offer has
+lapsed. An egress offers at most one TLP per cycle in all, and times offers
 so that the first beat of an accepted TLP arrives in the cycle after the
 last beat of the TLP before it: after an offer of an ``n``-beat TLP in cycle
 ``c``, its next offer is in cycle ``c + n`` or later. When the latest offer
@@ -509,7 +515,7 @@ The later TLP (row) may pass the earlier one (column) as follows.
      - yes
      - yes
    * - NP
-     - no (yes with ro)
+     - no
      - yes
      - yes
    * - CPL
@@ -517,11 +523,24 @@ The later TLP (row) may pass the earlier one (column) as follows.
      - yes
      - no
 
-The queue manager issues requests in an order that keeps these rules, the
-ingress accepts offers under them, and the egress offers the oldest entry
-that the rules and the credits allow. Because a posted TLP may pass any
+A non-posted TLP never passes a posted one, whatever its ro bit. The queue
+manager issues requests in an order that keeps these rules, and the ingress
+accepts offers under them. Because a posted TLP may pass any
 non-posted one and a non-posted TLP never takes the last entry, posted
 requests and completions cannot be blocked behind non-posted ones.
+
+The egress offers the oldest entry that the rules and the credits allow,
+but its credit check lags the pools. For an offer in cycle 0 the check is
+made in cycle -2 against the pool counts of cycle -4, which hold the
+reservations of offers up to cycle -4 and the releases up to cycle -5.
+The check asks for one more header credit for each offer of the same pool
+in cycles -3 to -1, and while there is any such offer it asks for 12 data
+credits to spare beyond the entry's need (the offers of three cycles carry
+at most 12 data credits together). An older entry whose need fits only
+exactly can therefore wait while younger entries that the rules let pass
+are offered. A request can be offered two cycles after the egress
+registers it only when its pool has at least 4 header and 44 data credits
+by the same counts, and otherwise one cycle later at the earliest.
 
 Credits
 -------
@@ -546,23 +565,32 @@ the range (128 headers, 2048 data credits), or the pool is infinite. The
 offer adds the need to the reserved count in cycle 0. A lapse removes it in
 cycle 4. The last transmit beat of the TLP moves it from reserved to
 consumed, unless the TLP ends with ``tx_err``: a nullified TLP is not counted
-by the partner, so its reservation is released instead.
+by the partner, so its reservation is released instead. The age of the
+counts that the check uses, and its margin, are given under Ordering.
 
 When ``rx_fc_valid`` falls, or ``link_rst_n`` is asserted, flow control is
 initialised again: the ``link_clk`` side asks the ``core_clk`` side to stop
 offering, the ``core_clk`` side waits until no TLP is reserved, clears its
 consumed counts and acknowledges, and only then does the ``link_clk`` side
-clear its Gray counts and follow ``rx_fc_limit_*`` again from zero. The
-egress offers nothing in between. A ``core_clk`` reset alone clears the
+clear its Gray counts and follow ``rx_fc_limit_*`` again from zero. An offer
+can still start at any of the first four rising ``core_clk`` edges after
+the ``link_clk`` edge that samples ``rx_fc_valid`` low, or after
+``link_rst_n`` falls. Those TLPs count against the limits from before the
+fall, and their beats appear on the ``tx_`` port. Later offers wait until
+the handshake is complete. A ``core_clk`` reset alone clears the
 reserved counts and keeps the consumed counts.
 
 Receive credits
 ~~~~~~~~~~~~~~~
 
 The link layer advertises the following initial receive credits in InitFC.
-They fit the buffer in its worst packing: a TLP with ``d`` data credits
-takes at most ``1 + d/4`` cells, so the credits below take at most 64 + 628/4
-= 221 of the 256 cells, leaving room for a TLP cut by a ``link_clk`` reset.
+They fit the buffer in its worst packing. A TLP with ``d`` data credits
+takes at most ``1 + floor((d + 1) / 4)`` cells (a four-dword header and a
+digest), a completion at most ``1 + floor(d / 4)`` (a three-dword header)
+and a non-posted TLP one cell. The credits below therefore take at most
+142 cells for posted TLPs, 20 for non-posted TLPs and 60 for completions,
+222 of the 256 cells, which leaves room for a TLP cut by a ``link_clk``
+reset.
 
 .. list-table::
    :header-rows: 1
@@ -604,7 +632,8 @@ Receive path
 Beats arrive one per ``link_clk`` cycle at most, with ``rx_valid``. The
 first beat of a TLP carries ``rx_sop`` and its header, the last carries
 ``rx_eop``; a one-beat TLP carries both. The slice never pushes back: the
-link layer only sends TLPs within the receive credits above.
+link layer only sends TLPs within the receive credits above and the
+obligations of *Integration notes*, section Link layer obligations.
 
 The header is parsed from the first beat: format and type, length, traffic
 class, attributes, address or target ID. The traffic class selects the VC
@@ -619,9 +648,9 @@ through ``LINK_CTRL.tc_vc``. The destination slice is found as follows.
 * Messages: the upstream slice.
 
 A TLP is discarded, its credits freed and ``RX_DISCARD`` counted, when its
-destination is this slice, when its type is not one of the above, when its
-length does not match its beats, or when it ends without ``rx_eop`` before a
-new ``rx_sop``.
+destination is this slice, when it is an AtomicOp request or its type is
+not one of the above, when its length does not match its beats, or when it
+ends without ``rx_eop`` before a new ``rx_sop``.
 
 Each beat is stored as one 64-byte cell with SEC-DED check bits. The
 buffer has 256 cells in two banks of 128. Cells of a TLP alternate between
@@ -647,7 +676,8 @@ Egress path and transmit
 Beats accepted from the neighbours pass the column register and are
 corrected before the transmit register. A single-bit error is corrected and
 counted in ``ECC_CORRECTED``. A double-bit error is counted in
-``ECC_UNCORRECTED``, and the TLP ends with ``tx_err`` on its last beat.
+``ECC_UNCORRECTED``, and the TLP ends with ``tx_err`` on its last beat. Both
+counters count one per 64-bit word.
 
 ``tx_ready`` is registered behind its pin and gates offers only. The link
 layer must take every beat on the ``tx_`` port. Counting from the first
@@ -662,7 +692,8 @@ Register map
 All registers are 32 bits wide. Unlisted bits read 0 and ignore writes. A
 read or write of an unlisted address, a write to a read-only register, or
 an access to a domain that is in reset completes with ``reg_err``. Counters
-saturate and are cleared by writing any value.
+saturate and are cleared by writing any value, and a read leaves them
+unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -706,8 +737,8 @@ saturate and are cleared by writing any value.
    * - 0x0C0
      - ``RX_DISCARD``
      - link
-     - rc
-     - 15:0 TLPs discarded on receive
+     - rw, write clears
+     - 15:0 TLPs discarded by the receive checks listed under Receive path
    * - 0x100
      - ``CORE_CTRL``
      - core
@@ -738,17 +769,17 @@ saturate and are cleared by writing any value.
    * - 0x120
      - ``ECC_CORRECTED``
      - core
-     - rc
+     - rw, write clears
      - 15:0 single-bit errors corrected on transmit
    * - 0x124
      - ``ECC_UNCORRECTED``
      - core
-     - rc
+     - rw, write clears
      - 15:0 double-bit errors seen on transmit
    * - 0x128
      - ``HDR_ERRORS``
      - core
-     - rc
+     - rw, write clears
      - 15:0 corrected, 31:16 uncorrectable header entries
    * - 0x140 + 4*(6*vc + pool)
      - ``CREDIT_AVAIL``
@@ -756,13 +787,20 @@ saturate and are cleared by writing any value.
      - ro
      - 11:0 limit minus consumed minus reserved of the pool, 12 infinite
 
+``RX_DISCARD`` does not count TLPs discarded for a double-bit header error,
+for an absent neighbour or by a ``core_clk`` reset. A memory window holds
+the addresses from its base, with address bits 19:0 all zeros, to its
+limit, which is inclusive with address bits 19:0 all ones.
+``LINK_CTRL.tc_vc`` must change only while no TLP is being received or
+held.
+
 All link registers reset to 0 except ``LINK_CTRL.tc_vc``, which resets to
-0xFE (TC0 on VC0, the others on VC1). ``CORE_CTRL`` resets to 0.
-``PHASE_TIME`` resets to 15. The configuration registers (``LINK_CTRL``,
-``BUS_b``, ``MEM_*``, ``CORE_CTRL`` and ``PHASE_TIME``) are reset only while
-``core_rst_n`` and ``link_rst_n`` are asserted together, so a reset of one
-domain alone keeps the routing and the slice number. Counters and the other
-registers reset with their own domain.
+0xFE (TC0 on VC0, the others on VC1). ``CORE_CTRL`` and ``PHASE_ADDR``
+reset to 0, and ``PHASE_TIME`` to 15. The configuration registers
+(``LINK_CTRL``, ``BUS_b``, ``MEM_*``, ``CORE_CTRL`` and ``PHASE_TIME``) are
+reset only while ``core_rst_n`` and ``link_rst_n`` are asserted together,
+so a reset of one domain alone keeps the routing and the slice number.
+Counters and the other registers reset with their own domain.
 
 Phase table
 ~~~~~~~~~~~
@@ -778,9 +816,12 @@ entry that passes the credit and ordering checks, any other neighbour's
 entry may be offered. The table macros are not reset, so the egress gives no
 preference until the first swap after a ``core_clk`` reset.
 
-The register port writes and reads only the shadow table. A swap written to
-``PHASE_SWAP`` takes effect when the phase counter next wraps from 127 to 0,
-and clears the pending bit.
+The register port writes and reads only the shadow table, at the word
+given by ``PHASE_ADDR``, which does not advance on a ``PHASE_DATA`` access.
+After a ``core_clk`` reset table 0 is active and ``PHASE_SWAP`` reads 0. A
+swap written to ``PHASE_SWAP`` takes effect when the phase counter next
+wraps from 127 to 0, and clears the pending bit. A second swap request
+before the wrap has no further effect.
 
 Register port handshake
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -792,15 +833,20 @@ valid while ``reg_ack`` is high. The master then lowers ``reg_req``, and
 the slice lowers ``reg_ack``. A new request may start once ``reg_ack`` is
 low. An access reaches its domain through a four-phase handshake of its own
 with held data, so ``reg_ack`` follows ``reg_req`` by several cycles of the
-slower clock.
+slower clock. An access that starts within four ``cfg_clk`` cycles after
+its domain leaves reset may still complete with ``reg_err``.
 
 Resets
 ------
 
 Each domain has its own reset. Assertion is asynchronous and release is
 synchronised inside the slice. No port accepts a transfer while the logic
-behind it is in reset: the outputs of a domain in reset are 0, and its
-inputs are ignored. All three resets are asserted together at power-on.
+behind it is in reset, and its inputs are ignored. From the second rising
+edge of the domain's clock after its reset pin falls, the valid, control,
+request, offer, ready, acknowledge and count outputs of the domain are 0.
+Data beside a valid bit of 0 is free (bits 575:0 of ``xbar_out_beat``
+carry random values while the ``core_clk`` domain is in reset after
+power-on). All three resets are asserted together at power-on.
 
 .. list-table::
    :header-rows: 1
@@ -809,9 +855,10 @@ inputs are ignored. All three resets are asserted together at power-on.
      - Effect
    * - ``link_rst_n``
      - The TLP being received is dropped and its cells and header number are
-       kept for reuse. TLPs that completed before the reset are forwarded.
-       Flow control is initialised again (see Credits). The link counters
-       return to 0; the configuration registers are kept.
+       kept for reuse. A TLP whose last beat was sampled before
+       ``link_rst_n`` fell is forwarded. Flow control is initialised again
+       (see Credits). The link counters return to 0; the configuration
+       registers are kept.
    * - ``core_rst_n``
      - ``xbar_ready_out`` falls. The queues and all pending entries are
        emptied. Every TLP held in the buffer is then discarded and its cells,
@@ -832,9 +879,15 @@ Neighbour ready
 ``xbar_ready_out`` stays low for at least 16 cycles once it falls, so that
 every offer a neighbour made before it saw the fall has lapsed before the
 tags restart. While ``xbar_ready_ink`` is low, this slice treats neighbour
-``k`` as absent. Its ingress discards the entries and the queued TLPs towards
-``k``, freeing their cells and credits. Its egress clears the mirror
-entries of ``k`` and ignores its requests and beats. A TLP being received
-from ``k`` ends at once with a beat that has ``tx_eop`` and ``tx_err`` set,
-and its reservation is released. When ``xbar_ready_ink`` rises again, tags
-towards and from ``k`` start empty.
+``k`` as absent. Requests to neighbour ``k`` stop within two cycles after
+``xbar_ready_ink`` falls at the pin. The ingress discards the entries and
+the queued TLPs towards ``k``, freeing their cells and credits. A TLP that
+it is sending to ``k`` stops at once, and ``xbar_out_beat`` stays busy
+until the cycle in which that TLP's last beat would have been sent, so
+offers of the other neighbours for those cycles lapse. The egress clears
+the mirror entries of ``k`` and ignores its requests and beats. A TLP being
+received from ``k`` ends with a beat that has ``tx_eop`` and ``tx_err``
+set, in the third cycle after the first cycle in which ``xbar_ready_ink``
+is low at the pin. The ``tx_data`` and ``tx_dw_count`` of that beat are
+free, and the TLP's reservation is released. When ``xbar_ready_ink`` rises
+again, tags towards and from ``k`` start empty.

@@ -97,7 +97,9 @@ the cycle of its last beat on the ``tx_`` port, and its credits count in
 ``CREDIT_AVAIL`` from cycle T + 3. A TLP cut short by its neighbour is
 released at the cut instead, and its credits count from cycle T. A TLP that
 ends without ``tx_err`` is charged in cycle T + 1, which moves its need
-from reserved to consumed and leaves ``CREDIT_AVAIL`` unchanged. The
+from reserved to consumed and leaves ``CREDIT_AVAIL`` unchanged. A TLP
+longer than its request ends with ``tx_eop`` and ``tx_err`` on its
+requested last beat, and the neighbour's further beats are ignored. The
 cycle-by-cycle protocol, the ordering table and the credit rules are in
 *Delphos-VCA interface*, section Request, offer and transfer.
 
@@ -292,8 +294,8 @@ low together.
      - Summary
    * - ``link_rst_n``
      - The TLP being received is dropped and its cells are kept for reuse.
-       TLPs that crossed before the reset are forwarded. Flow control starts
-       again.
+       A TLP whose last beat was sampled before ``link_rst_n`` fell is
+       forwarded. Flow control starts again.
    * - ``core_rst_n``
      - ``xbar_ready_out`` falls, queues and entries empty, held TLPs are
        discarded and their credits freed, then ``xbar_ready_out`` rises.
