@@ -28,13 +28,17 @@ NETLIST=$netlist TOP=$top WORK=$work PLATFORM_DIR=$platform \
   || fail "cone extraction failed: $(grep -m1 ERROR "$work/cone.log")"
 cells=$(awk '$2 == "cells" {print $1; exit}' "$work/cone_stat.txt")
 
+# delay elements on each OCC's mux select and gate test enable
+python3 scripts/occ_branches.py "$work/cone.v" "$work/cone_late.v" > "$work/branches.log" 2>&1 \
+  || fail "branches: $(tail -1 "$work/branches.log")"
+
 python3 scripts/netlist_ports.py "$work/cone.v" "$top" "$work/ports.svh" > "$work/ports.log" 2>&1 \
   || fail "ports: $(tail -1 "$work/ports.log")"
 timeout 300 iverilog -g2012 -o "$work/occ.vvp" -s occ_tb -I "$work" \
-  "$work/cells.v" "$work/cone.v" tests/occ_tb.sv > "$work/compile.log" 2>&1 \
+  "$work/cells.v" "$work/cone_late.v" tests/occ_tb.sv > "$work/compile.log" 2>&1 \
   || fail "compile failed: $(grep -m1 -i error "$work/compile.log")"
 
-timeout 300 vvp -n "$work/occ.vvp" > "$work/sim.log" 2>&1
+timeout 900 vvp -n "$work/occ.vvp" > "$work/sim.log" 2>&1
 status=$?
 grep -v '^PASS\|^FAIL\|^FATAL\|^ *Time:\|finish called' "$work/sim.log"
 test $status -ne 124 || fail "simulation timed out"

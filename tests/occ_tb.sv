@@ -4,13 +4,15 @@ module occ_tb;
 
   `include "ports.svh"
 
-  localparam int PATTERNS = 20;
   localparam int CORE = 0;
   localparam int LINK = 1;
+  localparam int CASES = 3;
+  localparam int STEPS = 941;
   localparam int MAX_PULSES = 4096;
   localparam real SCAN_HALF = 5.0;
-  localparam real CAPTURE_TIME = 20.0;
+  localparam real CAPTURE_TIME = 12.0;
   localparam real EDGE_WINDOW = 1.0;
+  localparam real SETTLE = 2.0;
 
   real period [2] = '{0.941, 1.0};
   string name [2] = '{"core_occ", "link_occ"};
@@ -22,8 +24,13 @@ module occ_tb;
   int scan_rises = 0;
   int unknown = 0;
   int failures = 0;
-  real fall_time [PATTERNS];
-  real rise_time [PATTERNS];
+
+  // branch delays, read by the delay elements in the netlist
+  real select_delay = 0.0;
+  real enable_delay = 0.0;
+  real case_select [CASES] = '{0.025, 0.0, 0.025};
+  real case_enable [CASES] = '{0.0, 0.025, 0.025};
+  string case_name [CASES] = '{"mux 25 ps after the gate", "gate 25 ps after the mux", "both 25 ps late"};
 
   // free-running functional clocks
   initial begin
@@ -101,11 +108,18 @@ module occ_tb;
 
   real start;
   real finish;
+  real fall_time;
+  real rise_time;
   int counted [2];
   int scan_before;
-  int edge_pulses = 0;
-  int captures [2][PATTERNS];
-  real least [2] = '{1.0e9, 1.0e9};
+  int wrong [CASES][2];
+  int at_fall [CASES][2];
+  int at_rise [CASES][2];
+  int low [CASES][2];
+  int high [CASES][2];
+  int shift_wrong [CASES][2];
+  int captured;
+  real least [CASES][2];
 
   initial begin
     zero_inputs();
@@ -138,73 +152,107 @@ module occ_tb;
       expect_pulses({"shift ", name[occ]}, count(occ, start, $realtime), scan_rises - scan_before);
     end
 
-    // captures with the scan_en edges at varying phases of both clocks
-    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-      shift(3);
-      #(2.0 + pattern * 0.137);
-      scan_en = 0;
-      fall_time[pattern] = $realtime;
-      #(CAPTURE_TIME + pattern * 0.173);
-      scan_en = 1;
-      rise_time[pattern] = $realtime;
-      #2.0;
-      start = $realtime;
-      shift(2);
+    // Both scan_en edges step through one core_clk period in 1 ps steps
+    // for each pair of branch delays. scan_clk stays low from SETTLE before
+    // each edge to SCAN_HALF after it.
+    for (int delays = 0; delays < CASES; delays++) begin
+      select_delay = case_select[delays];
+      enable_delay = case_enable[delays];
       for (int occ = 0; occ < 2; occ++) begin
-        expect_pulses($sformatf("pattern %0d shift %s", pattern, name[occ]), count(occ, start, $realtime), 2);
+        low[delays][occ] = 1 << 30;
+        high[delays][occ] = 0;
+        least[delays][occ] = 1.0e9;
       end
-    end
-    #20;
-
-    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-      for (int occ = 0; occ < 2; occ++) begin
-        captures[occ][pattern] = count(occ, fall_time[pattern], rise_time[pattern]);
-        expect_pulses($sformatf("pattern %0d capture %s", pattern, name[occ]), captures[occ][pattern], 2);
-        edge_pulses += count(occ, fall_time[pattern] - EDGE_WINDOW, fall_time[pattern] + EDGE_WINDOW);
-        edge_pulses += count(occ, rise_time[pattern] - EDGE_WINDOW, rise_time[pattern] + EDGE_WINDOW);
-        if (narrowest(occ, fall_time[pattern], rise_time[pattern]) < least[occ]) begin
-          least[occ] = narrowest(occ, fall_time[pattern], rise_time[pattern]);
+      for (int step = 0; step < STEPS; step++) begin
+        pulses = '{0, 0};
+        #SETTLE;
+        @(posedge core_clk);
+        #(step * 0.001);
+        scan_en = 0;
+        fall_time = $realtime;
+        #CAPTURE_TIME;
+        @(posedge core_clk);
+        #(step * 0.001);
+        scan_en = 1;
+        rise_time = $realtime;
+        #SETTLE;
+        start = $realtime;
+        shift(1);
+        for (int occ = 0; occ < 2; occ++) begin
+          captured = count(occ, fall_time, rise_time);
+          if (captured != 2) begin
+            wrong[delays][occ]++;
+          end
+          low[delays][occ] = captured < low[delays][occ] ? captured : low[delays][occ];
+          high[delays][occ] = captured > high[delays][occ] ? captured : high[delays][occ];
+          at_fall[delays][occ] += count(occ, fall_time - EDGE_WINDOW, fall_time + EDGE_WINDOW);
+          at_rise[delays][occ] += count(occ, rise_time - EDGE_WINDOW, rise_time + EDGE_WINDOW);
+          if (narrowest(occ, fall_time, rise_time) < least[delays][occ]) begin
+            least[delays][occ] = narrowest(occ, fall_time, rise_time);
+          end
+          if (count(occ, start, $realtime) != 1) begin
+            shift_wrong[delays][occ]++;
+          end
         end
       end
     end
-    expect_pulses("scan_en edge windows", edge_pulses, 0);
 
-    // a capture pulse under 40% of its period is a runt
-    for (int occ = 0; occ < 2; occ++) begin
-      if (least[occ] < 0.4 * period[occ]) begin
-        $display("  %s: capture pulse of %.3f ns", name[occ], least[occ]);
-        failures++;
+    for (int delays = 0; delays < CASES; delays++) begin
+      for (int occ = 0; occ < 2; occ++) begin
+        $display("occ: %s, %s: %0d of %0d captures not exactly 2 pulses (%0d to %0d), %0d pulses at scan_en falls, %0d at rises, narrowest capture pulse %.3f ns",
+                 case_name[delays], name[occ], wrong[delays][occ], STEPS, low[delays][occ], high[delays][occ],
+                 at_fall[delays][occ], at_rise[delays][occ], least[delays][occ]);
+        if (wrong[delays][occ] != 0) begin
+          $display("  %s, capture %s: %0d of %0d captures without exactly two pulses",
+                   case_name[delays], name[occ], wrong[delays][occ], STEPS);
+          failures++;
+        end
+        if (shift_wrong[delays][occ] != 0) begin
+          $display("  %s, shift %s: %0d of %0d scan_clk pulses after a capture not passed once",
+                   case_name[delays], name[occ], shift_wrong[delays][occ], STEPS);
+          failures++;
+        end
+        // a capture pulse under 40% of its period is a runt
+        if (least[delays][occ] < 0.4 * period[occ]) begin
+          $display("  %s, %s: capture pulse of %.3f ns", case_name[delays], name[occ], least[delays][occ]);
+          failures++;
+        end
+        if (at_fall[delays][occ] + at_rise[delays][occ] != 0) begin
+          $display("  %s, %s: %0d pulses within %.1f ns of a scan_en edge",
+                   case_name[delays], name[occ], at_fall[delays][occ] + at_rise[delays][occ], EDGE_WINDOW);
+          failures++;
+        end
       end
     end
+
     if (unknown != 0) begin
       $display("  %0d unknown values on the OCC outputs", unknown);
       failures++;
     end
 
-    $display("occ: %0d patterns, capture pulses per pattern core_occ %s, link_occ %s",
-             PATTERNS, summary(CORE), summary(LINK));
-    $display("occ: %0d pulses in %0d scan_en edge windows of +-%.1f ns, narrowest capture pulse core_occ %.3f ns, link_occ %.3f ns",
-             edge_pulses, 4 * PATTERNS, EDGE_WINDOW, least[CORE], least[LINK]);
     if (failures != 0) begin
-      $display("FAIL occ: %0d failed counts, capture pulses core_occ %s and link_occ %s, %0d pulses at scan_en edges",
-               failures, summary(CORE), summary(LINK), edge_pulses);
+      $display("FAIL occ: %0d failed counts over %0d captures", failures, CASES * STEPS);
       $fatal(1);
     end
-    $display("PASS occ: exactly 2 pulses per capture in %0d patterns, none at scan_en edges, func and shift clocks pass", PATTERNS);
+    $display("PASS occ: exactly 2 pulses in each of %0d captures, none within %.1f ns of a scan_en edge with either branch late, func and shift clocks pass",
+             CASES * STEPS, EDGE_WINDOW);
     $finish;
   end
 
-  function automatic string summary(int occ);
-    int low = 1 << 30;
-    int high = 0;
-    for (int pattern = 0; pattern < PATTERNS; pattern++) begin
-      low = captures[occ][pattern] < low ? captures[occ][pattern] : low;
-      high = captures[occ][pattern] > high ? captures[occ][pattern] : high;
-    end
-    if (low == high) begin
-      return $sformatf("%0d", low);
-    end
-    return $sformatf("%0d to %0d", low, high);
-  endfunction
+endmodule
+
+// Delays one pin of an OCC's mux select (BRANCH 0) or clock gate test enable
+// (BRANCH 1) by the bench's current value. The assignment is transport, so
+// it keeps every edge.
+module occ_branch_delay #(
+  parameter int BRANCH = 0
+) (
+  input  wire a,
+  output reg  y
+);
+
+  always @(a) begin
+    y <= #(BRANCH == 0 ? occ_tb.select_delay : occ_tb.enable_delay) a;
+  end
 
 endmodule
