@@ -9,6 +9,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Each OCC's controller drives its mux select and its gate's test enable
+# from flops, which case analysis does not pass. In capture the controller
+# holds the mux on its own clock and the test enable low.
+set occ_muxes [get_cells -hierarchical *_occ.occ_mux.mux_gate]
+set_case_analysis 1 [get_pins -of_objects $occ_muxes -filter "lib_pin_name == A2"]
+set_case_analysis 0 [get_pins -of_objects $occ_muxes -filter "lib_pin_name == B2"]
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *_occ.occ_gate.icg] -filter "lib_pin_name == SE"]
+
 # The tester holds every reset inactive through capture. In test mode a reset
 # port bypasses its synchronizer and reaches its flops directly, which is
 # timed in shift on scan_clk, not at speed.

@@ -9,6 +9,14 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Each OCC's controller drives its mux select and its gate's test enable
+# from flops, which case analysis does not pass. They are held at the values
+# that the controller keeps outside test mode.
+set occ_muxes [get_cells -hierarchical *_occ.occ_mux.mux_gate]
+set_case_analysis 1 [get_pins -of_objects $occ_muxes -filter "lib_pin_name == A2"]
+set_case_analysis 0 [get_pins -of_objects $occ_muxes -filter "lib_pin_name == B2"]
+set_case_analysis 0 [get_pins -of_objects [get_cells -hierarchical *_occ.occ_gate.icg] -filter "lib_pin_name == SE"]
+
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] at_speed.sdc]
 

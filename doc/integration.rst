@@ -78,11 +78,17 @@ Shift runs on ``scan_clk`` with ``scan_en`` high.
 
 For a capture the tester lowers ``scan_en`` while ``core_clk`` and
 ``link_clk`` run at speed. Each OCC synchronizes the fall into its own clock
-and passes exactly two pulses, launch and capture, within six cycles of
+and passes exactly two pulses, launch and capture, within seven cycles of
 that clock. The ``cfg_clk`` flops capture on one ``scan_clk`` pulse.
 ``scan_en`` must stay low for at least one ``scan_clk`` period (10 ns)
 before it rises again, so that both OCCs have finished. Raising
 ``scan_en`` clears the OCC controllers.
+
+Each OCC also switches its domain between ``scan_clk`` and its own clock on
+that clock, within four of its cycles after either edge of ``scan_en``.
+``core_clk`` and ``link_clk`` must therefore run whenever ``scan_en``
+changes, and ``scan_clk`` must be low when ``scan_en`` changes and stay low
+for at least 5 ns after each edge.
 
 In ``test_mode`` each internal reset follows its reset pin directly, so the
 tester controls the resets without the synchronizer delay.

@@ -271,8 +271,14 @@ the chains. Wide registers are clock-gated, and each gate's test enable is
 Each OCC contains a clock multiplexer, a pulse gate and a controller. In
 shift it passes ``scan_clk``. In capture it synchronizes the fall of
 ``scan_en`` into its own clock and then passes exactly two pulses, launch
-and capture, at the rate of that clock. The ``cfg_clk`` flops capture on
-``scan_clk``.
+and capture, at the rate of that clock. The controller also drives the
+multiplexer's select and the gate's test enable from its own flops on that
+clock, and the select changes only while the gate is closed. It moves to
+``scan_clk`` a cycle before the test enable rises and back to the OCC's
+clock a cycle after the test enable falls, with ``scan_clk`` low. A delay
+difference of up to a cycle between the two branches therefore lets no
+pulse reach the domain while ``scan_en`` changes. The ``cfg_clk`` flops
+capture on ``scan_clk``.
 
 Resets
 ------
@@ -615,8 +621,10 @@ Targets
        an offer every cycle
      - workload run
    * - OCC pulses
-     - over 20 netlist-simulated patterns, exactly two pulses per capture
-       from each OCC and none while ``scan_en`` changes
+     - exactly two pulses per capture from each OCC and none while
+       ``scan_en`` changes, in a netlist simulation that steps both edges of
+       ``scan_en`` over one ``core_clk`` period in 1 ps steps with either
+       branch of each OCC delayed
      - own script
    * - Scan shift
      - every chain shifts

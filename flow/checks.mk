@@ -4,7 +4,7 @@ RESET_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 SLVT_DESIGN ?= $(BUILD)/1_synth.v
 
-.PHONY: check-own check-occ check-scan check-reset check-slvt
+.PHONY: check-own check-occ check-occ-rtl check-scan check-reset check-slvt
 .PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy
 
 # every check runs, and any failure fails the target
@@ -18,6 +18,13 @@ check-own:
 
 check-occ:
 	@scripts/occ_check.sh $(OCC_NETLIST) $(CHECKS)/occ
+
+# the same bench on the clock and reset block's RTL, flattened by yosys
+check-occ-rtl:
+	@mkdir -p $(CHECKS)/occ-rtl
+	@PLATFORM_DIR=$(PLATFORM_DIR) OUT=$(CHECKS)/occ-rtl/rtl.v yosys -q -c scripts/occ_rtl.tcl > $(CHECKS)/occ-rtl/rtl.log 2>&1 \
+	  || { echo "FAIL occ: RTL netlist: $$(grep -m1 ERROR $(CHECKS)/occ-rtl/rtl.log)"; exit 1; }
+	@TOP=clock_reset scripts/occ_check.sh $(CHECKS)/occ-rtl/rtl.v $(CHECKS)/occ-rtl
 
 check-scan:
 	@scripts/scan_check.sh $(SCAN_NETLIST) $(CHECKS)/scan

@@ -6,39 +6,46 @@ module occ (
   output logic clk_out
 );
 
-  logic       shift;
-  logic       idle;
-  logic       arm_meta;
-  logic       arm_sync;
+  logic       functional;
+  logic       shift_meta;
+  logic       select;
+  logic       test_enable;
+  logic       capture;
   logic [1:0] pulses;
   logic       gate_open;
-  logic       functional;
   logic       functional_hold;
   logic       enable;
   logic       mux_clk;
 
-  assign shift = test_mode & scan_en;
   assign functional = !test_mode;
 
-  // cleared asynchronously by scan_en, so that the enable drops as soon as
-  // shifting starts and the controller re-arms without a functional clock
-  // edge. Functional mode holds it cleared too.
-  assign idle = scan_en | !test_mode;
+  // The mux select and the gate's test enable come from flops on clk and
+  // change a cycle apart, the select only while the gate is closed. It moves
+  // to scan_clk before the test enable rises and back after it falls, so a
+  // delay difference between the two branches passes no pulse.
+  // shift_meta is the first synchronizer stage. On each edge of scan_en only
+  // one flop depends on it, select on the rise and test_enable on the fall.
+  assign capture = !shift_meta && !select && !pulses[1];
 
-  // capture controller on the free-running clock
-  always_ff @(posedge clk or posedge idle) begin
-    if (idle) begin
-      arm_meta  <= 1'b0;
-      arm_sync  <= 1'b0;
-      pulses    <= 2'd0;
-      gate_open <= 1'b0;
+  always_ff @(posedge clk or posedge functional) begin
+    if (functional) begin
+      shift_meta  <= 1'b0;
+      select      <= 1'b0;
+      test_enable <= 1'b0;
+      pulses      <= 2'd0;
+      gate_open   <= 1'b0;
     end else begin
-      arm_meta  <= 1'b1;
-      arm_sync  <= arm_meta;
-      if (arm_sync && !pulses[1]) begin
+      shift_meta  <= scan_en;
+      select      <= test_enable || (shift_meta && (select || !gate_open));
+      test_enable <= shift_meta && select && !gate_open;
+
+      // two pulses once the mux passes clk
+      if (shift_meta) begin
+        pulses <= 2'd0;
+      end else if (capture) begin
         pulses <= pulses + 2'd1;
       end
-      gate_open <= arm_sync && !pulses[1];
+      gate_open <= capture;
     end
   end
 
@@ -56,19 +63,18 @@ module occ (
 
   assign enable = gate_open | (functional_hold & functional);
 
-  // mux and gate. The gate must see the fall of scan_en no later than the
-  // mux select does, or a shortened functional pulse gets through.
+  // mux and gate
   clock_mux occ_mux (
     .clk0    (clk),
     .clk1    (scan_clk),
-    .select  (shift),
+    .select  (select),
     .clk_out (mux_clk)
   );
 
   clock_gate occ_gate (
     .clk_in      (mux_clk),
     .enable      (enable),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .clk_out     (clk_out)
   );
 

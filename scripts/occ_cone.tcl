@@ -13,6 +13,8 @@ read_liberty -lib $lib_dir/fakeram7_64x28.lib
 
 read_verilog $::env(NETLIST)
 hierarchy -top $::env(TOP)
+# flops of an RTL netlist come back as processes
+yosys proc
 
 # the clock gate of each OCC drives its output net
 set outputs {}
@@ -31,8 +33,11 @@ foreach occ {core_occ link_occ} {
 
 # keep only what drives the two outputs, which become ports
 yosys cd $::env(TOP)
-yosys rename [lindex $outputs 0] core_clk_gated
-yosys rename [lindex $outputs 1] link_clk_gated
+foreach output $outputs port {core_clk_gated link_clk_gated} {
+  if {$output ne $port} {
+    yosys rename $output $port
+  }
+}
 expose w:core_clk_gated w:link_clk_gated
 select -set cone w:core_clk_gated w:link_clk_gated %u %ci*
 delete c:* @cone %d

@@ -6,7 +6,7 @@ module occ_tb;
 
   localparam int CORE = 0;
   localparam int LINK = 1;
-  localparam int CASES = 3;
+  localparam int CASES = 5;
   localparam int STEPS = 941;
   localparam int MAX_PULSES = 4096;
   localparam real SCAN_HALF = 5.0;
@@ -28,9 +28,10 @@ module occ_tb;
   // branch delays, read by the delay elements in the netlist
   real select_delay = 0.0;
   real enable_delay = 0.0;
-  real case_select [CASES] = '{0.025, 0.0, 0.025};
-  real case_enable [CASES] = '{0.0, 0.025, 0.025};
-  string case_name [CASES] = '{"mux 25 ps after the gate", "gate 25 ps after the mux", "both 25 ps late"};
+  real case_select [CASES] = '{0.025, 0.0, 0.025, 0.3, 0.0};
+  real case_enable [CASES] = '{0.0, 0.025, 0.025, 0.0, 0.3};
+  string case_name [CASES] = '{"mux 25 ps after the gate", "gate 25 ps after the mux", "both 25 ps late",
+                               "mux 300 ps after the gate", "gate 300 ps after the mux"};
 
   // free-running functional clocks
   initial begin
