@@ -155,7 +155,7 @@ module occ_tb;
 
     // Both scan_en edges step through one core_clk period in 1 ps steps
     // for each pair of branch delays. scan_clk stays low from SETTLE before
-    // each edge to SCAN_HALF after it.
+    // each edge to SCAN_HALF after it, the least that the OCCs allow.
     for (int delays = 0; delays < CASES; delays++) begin
       select_delay = case_select[delays];
       enable_delay = case_enable[delays];
@@ -176,7 +176,6 @@ module occ_tb;
         #(step * 0.001);
         scan_en = 1;
         rise_time = $realtime;
-        #SETTLE;
         start = $realtime;
         shift(1);
         for (int occ = 0; occ < 2; occ++) begin
