@@ -93,10 +93,36 @@ set link_root [[find_root *link_occ* ICG* GCLK] getNet]
 set cfg_root [[find_root *cfg*mux* AO22* Y] getNet]
 puts "tree roots: [$core_root getName] [$link_root getName] [$cfg_root getName]"
 
+# clock port buffers
+# Each functional clock port drives one buffer above its pin, and the buffer
+# drives the OCC's mux and the OCC's own flops, so that no register or mux
+# input hangs on the port.
+set core_box [$block getCoreArea]
+foreach port {core_clk link_clk} {
+  set net [[$block findBTerm $port] getNet]
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] "${port}_port_buffer"]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {[$core_box yMin] + 2 * [[$buffer getMaster] getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set buffered [odb::dbNet_create $block "${port}_buffered"]
+  $buffered setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+}
+
 set held {}
 set nets {}
 foreach port {core_clk link_clk cfg_clk} {
-  lappend nets [[$block findBTerm $port] getNet]
+  set net [[$block findBTerm $port] getNet]
+  set buffer [$block findInst ${port}_port_buffer]
+  if {$buffer ne "NULL"} {
+    set net [[$buffer findITerm Y] getNet]
+  }
+  lappend nets $net
 }
 foreach net [list $core_root $link_root] {
   lappend nets [[[[driver_of $net] getInst] findITerm CLK] getNet]
@@ -320,6 +346,56 @@ clock_tree_synthesis {*}$cts_args
 foreach {inst location} $pinned {
   $inst setLocation {*}$location
 }
+
+# leaf buffers sized by load
+# The tree builder gives every buffer the strongest size, BUFx16f, 2,394 of
+# 4,271 of them with 8 loads or fewer. Around the 128 release-record gates,
+# three of them each, they filled 96 % of the area and left over a thousand
+# route violations there. Each buffer that drives only registers takes the
+# smallest size that drives their pins and its wire within about 1.5 fF per
+# unit of drive. Sized so all through the tree at 2.5 fF, the latest flop
+# arrived 76 ps later, and 23 ps later with the leaves alone, so the buffers
+# above the leaves keep their size and the leaves get the lighter load.
+proc pin_capacitance {iterm} {
+  set pin [lindex [get_lib_pins */[[$iterm getInst] getMaster]/[[$iterm getMTerm] getName]] 0]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin capacitance]
+}
+
+set leaf_sizes {BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 9 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP7_75t_SL 18 BUFx16f_ASAP7_75t_SL 1e9}
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set load 0.0
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^(BUF|ICG|AO22|CKINV|INV)} [[[$iterm getInst] getMaster] getName]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+      break
+    }
+    set load [expr {$load + [pin_capacitance $iterm]}]
+  }
+  if {!$leaf} continue
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set load [expr {$load + 0.2 * $length}]
+  foreach {master limit} $leaf_sizes {
+    if {$load <= $limit} break
+  }
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [$db findMaster $master]
+  }
+  dict incr counts $master
+}
+puts "leaf buffers by load: $counts"
 detailed_placement
 
 # OCC flops
