@@ -4,7 +4,7 @@ RESET_NETLIST ?= $(BUILD)/1_synth.v
 SCAN_NETLIST ?= $(BUILD)/3_place.v
 SLVT_DESIGN ?= $(BUILD)/1_synth.v
 
-.PHONY: check-own check-occ check-scan check-reset check-slvt
+.PHONY: check-own check-occ check-scan check-reset check-slvt bench-entries
 .PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy
 
 # every check runs, and any failure fails the target
@@ -27,6 +27,12 @@ check-reset:
 
 check-slvt:
 	@scripts/slvt_check.sh $(SLVT_DESIGN) $(CHECKS)/slvt
+
+# the testbench at another PENDING_ENTRIES, for example make bench-entries ENTRIES=4 TESTS=model_cases
+ENTRIES ?= 4
+TESTS ?=
+bench-entries:
+	@WORK=$(BUILD)/bench_entries/$(ENTRIES) scripts/bench_entries.sh $(ENTRIES) $(TESTS)
 
 # bad inputs, each of which its check must fail with the message given
 define expect_failure
