@@ -23,6 +23,9 @@ package delphos_vca_ref_pkg;
   localparam int REOFFER_CYCLE = 5;
   localparam int TRANSMIT_CYCLE = 6;
 
+  // an egress offers an entry at the earliest this many cycles after its request
+  localparam int REQUEST_OFFER_CYCLES = 3;
+
   // tx beats allowed from the first cycle with tx_ready low
   localparam int READY_LOW_BEATS = 16;
 
@@ -273,10 +276,11 @@ package delphos_vca_ref_pkg;
     return check;
   endfunction
 
-  // ordering table, later row against earlier column
+  // ordering table, later row against earlier column; ro lets posted requests and completions pass a
+  // posted request, never a non-posted one
   function automatic bit may_pass(int later, int earlier, bit ro);
     if (earlier == CLASS_P)
-      return ro;
+      return ro && later != CLASS_NP;
     if (earlier == CLASS_NP)
       return 1'b1;
     return later != CLASS_CPL;
