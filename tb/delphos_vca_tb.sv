@@ -482,10 +482,23 @@ module delphos_vca_tb;
       nb_offer_mode[k] = MODE_COOP;
     all_neighbours_send(70, 12, SIZE_MIX);
     cycles(1500);
+
+    // receive rate on 512-byte memory writes that wait in order for their credits, each neighbour offering a
+    // request 3 cycles after it; shorter windows than 20,000 cycles move the figure by 0.01 from seed to seed
+    link.gen_weight = '{'{95, 0, 0}, '{5, 0, 0}};
+    link.gen_size = SIZE_BIG;
+    link.gen_in_order = 1'b1;
+    upstream_msg_pct = 0;
+    for (int k = 0; k < 4; k++) begin
+      nb_offer_mode[k] = MODE_OLDEST;
+      nb_offer_wait_min[k] = REQUEST_OFFER_CYCLES;
+      nb_offer_wait_max[k] = REQUEST_OFFER_CYCLES;
+    end
+    cycles(1000);
     rx_start = ig_sent_beats;
     tx_start = egress.tx_beats;
     cycle_start = core_cycle;
-    cycles(6000);
+    cycles(20000);
     rx_rate = real'(ig_sent_beats - rx_start) / real'(core_cycle - cycle_start);
     tx_rate = real'(egress.tx_beats - tx_start) / real'(core_cycle - cycle_start);
     $display("FIGURE rx_beats_per_cycle %0.4f", rx_rate);
@@ -1107,6 +1120,7 @@ module delphos_vca_tb;
         nb_offer_on[k] = 1'b1;
       wait_rx_delivered($sformatf("buffer fill %0d", round), 15000);
     end
+    case_read_starvation();
     finish_test();
   endtask
 
@@ -1369,6 +1383,7 @@ module delphos_vca_tb;
     quiesce_egress(6000);
     credit_avail_check();
     case_cut_credit();
+    case_absent_discard();
     finish_test();
   endtask
 
@@ -1919,6 +1934,346 @@ module delphos_vca_tb;
       wait_delivered(stream[n], 1000);
   endtask
 
+  // a TLP of lo to hi beats
+  function automatic int make_rx_beats(int dest, int vc, int cls, int lo, int hi);
+    int id;
+    id = make_rx_exact(dest, vc, cls, SIZE_MIX);
+    while (rec[id].beats < lo || rec[id].beats > hi) begin
+      set_gone(id);
+      id = make_rx_exact(dest, vc, cls, SIZE_MIX);
+    end
+    return id;
+  endfunction
+
+  function automatic int make_rx_read(int dest, int vc);
+    int id;
+    id = make_rx_exact(dest, vc, CLASS_NP, SIZE_SMALL);
+    while (tlp_kind(header_of(id)) != KIND_MEM) begin
+      set_gone(id);
+      id = make_rx_exact(dest, vc, CLASS_NP, SIZE_SMALL);
+    end
+    return id;
+  endfunction
+
+  function automatic int make_tx_beats(int k, int vc, int cls, int beats);
+    int id;
+    id = make_tx_tlp(slice_of(k), vc, cls, SIZE_MIX);
+    while (rec[id].cls != cls || rec[id].beats != beats) begin
+      set_gone(id);
+      id = make_tx_tlp(slice_of(k), vc, cls, SIZE_MIX);
+    end
+    return id;
+  endfunction
+
+  function automatic int make_tx_read(int k, int vc);
+    int id;
+    id = make_tx_tlp(slice_of(k), vc, CLASS_NP, SIZE_SMALL);
+    while (tlp_kind(header_of(id)) != KIND_MEM) begin
+      set_gone(id);
+      id = make_tx_tlp(slice_of(k), vc, CLASS_NP, SIZE_SMALL);
+    end
+    return id;
+  endfunction
+
+  // A freed entry is offered again FIRST_BEAT_CYCLE + REQUEST_OFFER_CYCLES cycles after its last beat at the
+  // earliest, which the other entries must cover.
+  function automatic int back_to_back_beats();
+    int refill;
+    refill = FIRST_BEAT_CYCLE + REQUEST_OFFER_CYCLES;
+    return (refill + PENDING_ENTRIES - 2) / (PENDING_ENTRIES - 1);
+  endfunction
+
+  // a read with ro stays behind an older posted write, in our ingress and in our egress
+  task automatic case_ordering_ro();
+    int write;
+    int read;
+    int write_tag;
+    int read_tag;
+    int offers;
+    if (PENDING_ENTRIES < 3) begin
+      note($sformatf("ordering ro: at %0d entries a read never waits in an entry behind a write, case left out",
+                     PENDING_ENTRIES));
+      return;
+    end
+
+    // our ingress: neighbour 3 offers the read first
+    nb_offer_mode[3] = MODE_DIRECT;
+    ro_pct = 0;
+    write = make_rx_exact(slice_of(3), 0, CLASS_P, SIZE_SMALL);
+    ro_pct = 100;
+    read = make_rx_read(slice_of(3), 0);
+    ro_pct = 20;
+    link.push_tlp(write);
+    link.push_tlp(read);
+    write_tag = -1;
+    read_tag = -1;
+    for (int n = 0; n < 3000 && read_tag < 0; n++) begin
+      cycles(1);
+      for (int t = 0; t < PENDING_ENTRIES; t++)
+        if (ig_state[3][0][t] == ENTRY_PENDING) begin
+          if (ig_cls[3][0][t] == CLASS_NP)
+            read_tag = t;
+          else
+            write_tag = t;
+        end
+    end
+    if (read_tag < 0 || write_tag < 0 || ig_state[3][0][write_tag] != ENTRY_PENDING) begin
+      fail("ordering ro: our ingress never held the write and the read towards neighbour 3 together");
+    end else begin
+      nb_direct_vc[3] = 0;
+      nb_direct_tag[3] = read_tag;
+      nb_direct_go[3] = 1'b1;
+      for (int n = 0; n < 100 && nb_direct_go[3]; n++)
+        cycles(1);
+      if (nb_direct_go[3])
+        fail("ordering ro: neighbour 3 could not offer the read");
+      cycles(COMPARE_CYCLE + 2);
+      if (ig_state[3][0][read_tag] != ENTRY_PENDING)
+        fail($sformatf("ordering ro: our ingress accepted the memory read %h with ro in tag %0d ahead of the posted write %h in tag %0d",
+                       read, read_tag, write, write_tag));
+    end
+    nb_offer_mode[3] = MODE_OLDEST;
+    wait_rx_delivered("ordering ro", 4000);
+
+    // our egress: neighbour 0's write waits for a posted header credit, and its later read with it
+    set_partner(0, 2000, 60, 200, 60, 2000);
+    link.fc_restart(10);
+    cycles(60);
+    ro_pct = 0;
+    write = make_tx_tlp(slice_of(0), 0, CLASS_P, SIZE_SMALL);
+    ro_pct = 100;
+    read = make_tx_read(0, 0);
+    ro_pct = 20;
+    offers = egress.offers_by[0][0];
+    push_neighbour(0, write);
+    push_neighbour(0, read);
+    cycles(400);
+    if (egress.offers_by[0][0] != offers || rec[read].state != ST_WAIT) begin
+      string sent;
+      sent = rec[read].state == ST_WAIT ? "" : " and sent it";
+      fail($sformatf("ordering ro: our egress offered the memory read %h with ro %0d times%s while the older posted write %h waited for a header credit",
+                     read, egress.offers_by[0][0] - offers, sent, write));
+    end
+    fc_limit[0][POOL_PH] += 60;
+    wait_delivered(write, 1000);
+    wait_delivered(read, 1000);
+    generous_partner();
+    link.fc_restart(10);
+    cycles(60);
+  endtask
+
+  // a backlog towards one neighbour leaves on xbar_out_beat with no idle cycle
+  task automatic case_refill_rate();
+    int k;
+    int n;
+    int ids [$];
+    int span;
+    k = 1;
+    n = back_to_back_beats();
+    nb_offer_on[k] = 1'b0;
+    ro_pct = 0;
+    for (int i = 0; i < 15; i++) begin
+      ids.push_back(make_rx_beats(slice_of(k), 0, CLASS_P, n, n));
+      link.push_tlp(ids[i]);
+    end
+    ro_pct = 20;
+    wait_link_idle(4000);
+    cycles(200);
+
+    nb_offer_mode[k] = MODE_OLDEST;
+    nb_offer_wait_min[k] = REQUEST_OFFER_CYCLES;
+    nb_offer_wait_max[k] = REQUEST_OFFER_CYCLES;
+    ingress.refill_requests = 0;
+    ingress.refill_late = 0;
+    ingress.refill_worst = 0;
+    ingress.refill_check = 1'b1;
+    ingress.span_beats = 0;
+    ingress.span_on = 1'b1;
+    nb_offer_on[k] = 1'b1;
+    foreach (ids[i])
+      wait_delivered(ids[i], 4000);
+    ingress.span_on = 1'b0;
+    ingress.refill_check = 1'b0;
+    nb_offer_wait_min[k] = 0;
+    nb_offer_wait_max[k] = 0;
+
+    span = int'(ingress.span_last - ingress.span_first) + 1;
+    note($sformatf("refill rate: %0d beats in %0d cycles, %0d requests on a freed tag, the latest %0d cycles after its last beat",
+                   ingress.span_beats, span, ingress.refill_requests, ingress.refill_worst));
+    if (ingress.span_beats != 15 * n || span != ingress.span_beats || ingress.refill_late != 0)
+      fail($sformatf("refill rate: xbar_out_beat carried %0d beats in %0d cycles from a backlog of 15 %0d-beat TLPs towards neighbour %0d; %0d of %0d requests on a freed tag came after the cycle after its last beat, the latest %0d cycles after it",
+                     ingress.span_beats, span, n, k, ingress.refill_late, ingress.refill_requests, ingress.refill_worst));
+    wait_rx_delivered("refill rate", 4000);
+  endtask
+
+  // one neighbour's stream leaves on tx with no idle cycle
+  task automatic case_offer_rate();
+    int k;
+    int n;
+    int ids [$];
+    int span;
+    k = 2;
+    n = back_to_back_beats();
+    fc_infinite = 12'hFFF;
+    link.fc_restart(10);
+    cycles(60);
+    ro_pct = 0;
+    for (int i = 0; i < 24; i++)
+      ids.push_back(make_tx_beats(k, 0, CLASS_P, n));
+    ro_pct = 20;
+
+    egress.prompt_offers = 0;
+    egress.prompt_late = 0;
+    egress.prompt_worst = 0;
+    egress.prompt_check = 1'b1;
+    egress.span_beats = 0;
+    egress.span_on = 1'b1;
+    foreach (ids[i])
+      push_neighbour(k, ids[i]);
+    foreach (ids[i])
+      wait_delivered(ids[i], 4000);
+    egress.prompt_check = 1'b0;
+    egress.span_on = 1'b0;
+
+    span = int'(egress.span_last - egress.span_first) + 1;
+    note($sformatf("offer rate: %0d beats in %0d cycles, offers up to %0d cycles late", egress.span_beats, span,
+                   egress.prompt_worst));
+    if (egress.prompt_late != 0 || egress.span_beats != 24 * n || span != egress.span_beats)
+      fail($sformatf("offer rate: %0d of %0d offers to neighbour %0d came later than both %0d cycles after the request and the column's next free cycle, by up to %0d cycles; tx carried %0d beats in %0d cycles",
+                     egress.prompt_late, egress.prompt_offers, k, REQUEST_OFFER_CYCLES, egress.prompt_worst,
+                     egress.span_beats, span));
+    fc_infinite = 12'h000;
+    link.fc_restart(10);
+    cycles(60);
+  endtask
+
+  // cycles from the arrival of a read to its request
+  localparam int READ_REQUEST_LIMIT = 2000;
+
+  // a read towards a neighbour that takes every write at once is still requested
+  task automatic case_read_starvation();
+    int k;
+    int read;
+    int writes [$];
+    int behind;
+    int passed;
+    longint start;
+    longint asked;
+    k = 1;
+    link.gen_on = 1'b0;
+    wait_rx_delivered("before read starvation", 10000);
+    nb_offer_mode[k] = MODE_OLDEST;
+    nb_offer_wait_min[k] = 1;
+    nb_offer_wait_max[k] = 3;
+    read = -1;
+    behind = 0;
+    asked = -1;
+    start = core_cycle;
+    while (asked < 0 && !(read >= 0 && rec[read].done_cycle != 0 &&
+                          core_cycle > rec[read].done_cycle + READ_REQUEST_LIMIT)) begin
+      if (link.queue.size() < 3) begin
+        if (read < 0 && core_cycle >= start + 1000) begin
+          read = make_rx_read(slice_of(k), 0);
+          link.push_tlp(read);
+          behind = writes.size();
+        end else begin
+          writes.push_back(make_rx_beats(slice_of(k), 0, CLASS_P, 1, 4));
+          link.push_tlp(writes[$]);
+        end
+      end
+      cycles(1);
+      if (read >= 0 && rec[read].done_cycle != 0)
+        for (int t = 0; t < PENDING_ENTRIES; t++)
+          if (ig_state[k][0][t] != ENTRY_EMPTY && ig_cls[k][0][t] == CLASS_NP &&
+              ig_req_cycle[k][0][t] >= rec[read].done_cycle)
+            asked = ig_req_cycle[k][0][t];
+    end
+    passed = 0;
+    for (int n = behind; n < writes.size(); n++)
+      if (rec[writes[n]].state == ST_DONE)
+        passed++;
+    if (asked < 0)
+      fail($sformatf("read starvation: memory read %h towards neighbour %0d vc 0 not requested within %0d cycles of its arrival, while %0d later writes to the same neighbour and VC were sent",
+                     read, k, READ_REQUEST_LIMIT, passed));
+    else
+      note($sformatf("read starvation: read requested %0d cycles after its arrival, %0d later writes sent before it",
+                     asked - rec[read].done_cycle, passed));
+    nb_offer_wait_min[k] = 0;
+    nb_offer_wait_max[k] = 0;
+    wait_rx_delivered("read starvation", 10000);
+  endtask
+
+  // every TLP queued towards a neighbour when it leaves is discarded, however short its absence
+  task automatic case_absent_discard();
+    int k;
+    int absences [4] = '{16, 150, 16, 150};
+    k = 3;
+    link.gen_on = 1'b0;
+    wait_rx_delivered("before absent discard", 10000);
+    foreach (absences[r]) begin
+      int queued [$];
+      int read;
+      int sent;
+
+      // ten TLPs wait towards k, a read among them
+      nb_offer_on[k] = 1'b0;
+      for (int n = 0; n < 10; n++) begin
+        if (n == 4) begin
+          read = make_rx_read(slice_of(k), 0);
+          queued.push_back(read);
+        end else begin
+          queued.push_back(make_rx_beats(slice_of(k), 0, CLASS_P, 1, 4));
+        end
+        link.push_tlp(queued[n]);
+      end
+      wait_link_idle(4000);
+      cycles(100);
+
+      // writes to the others go on while k is away
+      link.gen_dest_mask = 5'b11111 & ~5'(1 << slice_of(k));
+      link.gen_weight = '{'{60, 0, 0}, '{20, 0, 0}};
+      link.gen_size = SIZE_SMALL;
+      link.gen_gap_pct = 0;
+      link.gen_on = 1'b1;
+      cycles(50);
+      nb_ready_cmd[k] = 1'b0;
+      cycles(absences[r]);
+      nb_ready_cmd[k] = 1'b1;
+      nb_offer_on[k] = 1'b1;
+      cycles(300);
+      link.gen_on = 1'b0;
+      link.gen_dest_mask = 5'b11111;
+      link.gen_size = SIZE_MIX;
+      wait_rx_delivered($sformatf("absent discard round %0d", r), 10000);
+      sent = 0;
+      foreach (queued[n])
+        if (rec[queued[n]].state == ST_DONE)
+          sent++;
+      if (sent != 0) begin
+        string fate;
+        fate = rec[read].state == ST_DONE ? "among them" : "discarded";
+        fail($sformatf("absent discard: %0d of the %0d TLPs queued towards neighbour %0d were sent after its absence of %0d cycles (the read %h %s)",
+                       sent, queued.size(), k, absences[r], read, fate));
+      end
+    end
+  endtask
+
+  // each of the cases above alone
+  task automatic test_single_case(string name);
+    generous_partner();
+    fc_ret_delay = 4;
+    power_on(2, 0, 8'hF0);
+    ingress.strict_reuse = 1'b1;
+    case (name)
+      "ordering_ro": case_ordering_ro();
+      "refill_rate": case_refill_rate();
+      "offer_rate": case_offer_rate();
+      "read_starvation": case_read_starvation();
+      default: case_absent_discard();
+    endcase
+    finish_test();
+  endtask
+
   task automatic test_model_cases();
     generous_partner();
     fc_ret_delay = 4;
@@ -1931,8 +2286,16 @@ module delphos_vca_tb;
     case_offer_credit();
     case_data_credit();
     case_entry_ro();
+    case_refill_rate();
+    case_offer_rate();
+    case_ordering_ro();
     finish_test();
   endtask
+
+  function automatic bit single_case(string name);
+    return name == "ordering_ro" || name == "refill_rate" || name == "offer_rate" || name == "read_starvation" ||
+           name == "absent_discard";
+  endfunction
 
   // one process per test keeps each one small for the compiler
   function automatic bit chosen(string name);
@@ -1947,7 +2310,7 @@ module delphos_vca_tb;
     if ($value$plusargs("test=%s", given))
       test_name = given;
     #0.1;
-    if (!(test_name == "workload" || test_name == "reset_core" || test_name == "reset_link" || test_name == "reset_cfg" || test_name == "credit_race" || test_name == "min_credits" || test_name == "out_of_order" || test_name == "tx_ready" || test_name == "lapse_order" || test_name == "neighbour_reset" || test_name == "ecc" || test_name == "model_cases")) begin
+    if (!(test_name == "workload" || test_name == "reset_core" || test_name == "reset_link" || test_name == "reset_cfg" || test_name == "credit_race" || test_name == "min_credits" || test_name == "out_of_order" || test_name == "tx_ready" || test_name == "lapse_order" || test_name == "neighbour_reset" || test_name == "ecc" || test_name == "model_cases" || single_case(test_name))) begin
       $display("ERROR: unknown test %s", test_name);
       $display("BENCH FAIL");
       $finish;
@@ -2025,5 +2388,13 @@ module delphos_vca_tb;
       #0.1;
       test_model_cases();
     end
+
+  initial begin
+    string given;
+    if ($value$plusargs("test=%s", given) && single_case(given)) begin
+      #0.1;
+      test_single_case(given);
+    end
+  end
 
 endmodule

@@ -29,6 +29,18 @@ module egress_monitor (
   int     offers_by [4][2];
   int     tx_log [$];
 
+  // offers against the earliest cycle that the request and the column allow
+  bit     prompt_check = 1'b0;
+  int     prompt_offers = 0;
+  int     prompt_late = 0;
+  int     prompt_worst = 0;
+
+  // beats on tx from the first to the last one counted
+  bit     span_on = 1'b0;
+  int     span_beats = 0;
+  longint span_first = 0;
+  longint span_last = 0;
+
   longint last_offer_cycle = -100;
   int     last_offer_beats = 0;
   int     last_offer_k = 0;
@@ -77,9 +89,11 @@ module egress_monitor (
     int tag;
     int id;
     int cls;
+    longint column_free;
     reservation_t r;
     vc = int'(offer[1]);
     tag = int'(offer[3:2]);
+    column_free = last_offer_cycle + last_offer_beats;
     offers_seen++;
     if (trace)
       note($sformatf("cycle %0d: offer to neighbour %0d vc %0d tag %0d", t, k, offer[1], offer[3:2]));
@@ -123,6 +137,18 @@ module egress_monitor (
     id = eg_id[k][vc][tag];
     cls = rec[id].cls;
     last_offer_beats = rec[id].beats;
+    if (prompt_check) begin
+      longint due;
+      due = eg_req_cycle[k][vc][tag] + REQUEST_OFFER_CYCLES;
+      if (column_free > due)
+        due = column_free;
+      prompt_offers++;
+      if (t > due) begin
+        prompt_late++;
+        if (t - due > prompt_worst)
+          prompt_worst = int'(t - due);
+      end
+    end
     r = '0;
     r.cycle = t;
     r.k = k;
@@ -319,6 +345,12 @@ module egress_monitor (
         // transmit port
         if (tx_valid) begin
           tx_beats++;
+          if (span_on) begin
+            if (span_beats == 0)
+              span_first = t;
+            span_last = t;
+            span_beats++;
+          end
           check_tx_beat(t);
         end else if (in_tlp) begin
           if (cur_known && !nb_ready_in[cur_k])

@@ -19,6 +19,21 @@ module ingress_monitor (
   int lapsed_count = 0;
   int lapsed_acceptable = 0;
 
+  // requests on a freed tag, against the cycle after its last beat
+  bit     refill_check = 1'b0;
+  int     refill_requests = 0;
+  int     refill_late = 0;
+  int     refill_worst = 0;
+
+  // beats on xbar_out_beat from the first to the last one counted
+  bit     span_on = 1'b0;
+  int     span_beats = 0;
+  longint span_first = 0;
+  longint span_last = 0;
+
+  // TLPs queued towards a neighbour when it left, by the cycle it left
+  longint left_at [int];
+
   typedef struct packed {
     longint cycle;
     int     k;
@@ -79,19 +94,25 @@ module ingress_monitor (
     rr_known = 1'b0;
   endfunction
 
+  // A TLP that completed at the receive port 60 cycles before the fall is queued on the core side by then.
+  // Its first beat may still leave in the cycles right after the fall, from an offer made before it.
   function automatic void neighbour_fell(int k, longint t);
     clear_entries(k);
     nb_fall[k] = t;
     foreach (rec[id])
-      if ((id >> 13) == RX_ORIGIN && rec[id].dest == slice_of(k) && rec[id].state == ST_WAIT)
+      if ((id >> 13) == RX_ORIGIN && rec[id].dest == slice_of(k) && rec[id].state == ST_WAIT) begin
+        if (rec[id].sent == 0 && rec[id].done_cycle != 0 && rec[id].done_cycle + 60 <= t)
+          left_at[id] = t;
         set_optional(id);
+      end
   endfunction
 
-  // TLPs that reached the core side while the neighbour was away must have been dropped
+  // TLPs that were queued when the neighbour left, or reached the core side while it was away, must have been dropped
   function automatic void neighbour_rose(int k, longint t);
     foreach (rec[id])
       if ((id >> 13) == RX_ORIGIN && rec[id].dest == slice_of(k) && rec[id].state == ST_OPT &&
-          rec[id].done_cycle >= nb_fall[k] + 60 && rec[id].done_cycle + 150 <= t)
+          (rec[id].done_cycle >= nb_fall[k] + 60 && rec[id].done_cycle + 150 <= t ||
+           rec[id].sent == 0 && left_at.exists(id) && left_at[id] == nb_fall[k]))
         set_gone(id);
   endfunction
 
@@ -137,6 +158,14 @@ module ingress_monitor (
                        tag, k, vc, t, ig_beats[k][vc][tag], last_beat));
       if (t <= last_beat + 2 * MAX_BEATS)
         quick_reuses++;
+      if (refill_check) begin
+        refill_requests++;
+        if (t > last_beat + 1) begin
+          refill_late++;
+          if (t - last_beat > refill_worst)
+            refill_worst = int'(t - last_beat);
+        end
+      end
     end
     free_entries = 0;
     for (int n = 0; n < PENDING_ENTRIES; n++)
@@ -315,7 +344,13 @@ module ingress_monitor (
           fail($sformatf("request fields of TLP %h disagree with its header: class %0d/%0d beats %0d/%0d credits %0d/%0d ro %0d/%0d",
                          id, ig_cls[k][str_vc][str_tag], rec[id].cls, str_beats, rec[id].beats,
                          ig_credits[k][str_vc][str_tag], rec[id].credits, ig_ro[k][str_vc][str_tag], rec[id].ro));
-        mark_sent(id, $sformatf("ingress to neighbour %0d", k));
+        if (left_at.exists(id) && rec[id].done_cycle + 60 <= left_at[id] && rec[id].state == ST_GONE) begin
+          fail($sformatf("TLP %h was queued towards neighbour %0d when it left in cycle %0d and is sent after it came back",
+                         id, k, left_at[id]));
+          rec[id].sent = 1;
+        end else begin
+          mark_sent(id, $sformatf("ingress to neighbour %0d", k));
+        end
       end
     end
     id = str_id;
@@ -407,8 +442,15 @@ module ingress_monitor (
             ig_unknown.push_back(u);
             ig_last_offer_cycle[k] = t;
           end
-        if (out_beat[576])
+        if (out_beat[576]) begin
           ig_sent_beats++;
+          if (span_on) begin
+            if (span_beats == 0)
+              span_first = t;
+            span_last = t;
+            span_beats++;
+          end
+        end
       end else if (out_beat != 0 || req_out != 0) begin
         fail("beat or request on the switch-core channel before xbar_ready_out");
       end

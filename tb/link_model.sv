@@ -34,6 +34,10 @@ module link_model (
   int         gen_weight [2][3] = '{'{40, 12, 12}, '{16, 6, 6}};
   int         gen_count = 0;
 
+  // draw each TLP by weight alone and hold it until its receive credits are free, as a link layer that sends
+  // in order; otherwise only classes with credits left are drawn
+  bit         gen_in_order = 1'b0;
+
   // receive credits
   int rcv [2][6];
   int freed [2][6];
@@ -135,7 +139,7 @@ module link_model (
     total = 0;
     for (int v = 0; v < 2; v++)
       for (int c = 0; c < 3; c++)
-        if (gen_weight[v][c] > 0 && room_for(v, c, c == CLASS_NP ? 1 : 32)) begin
+        if (gen_weight[v][c] > 0 && (gen_in_order || room_for(v, c, c == CLASS_NP ? 1 : 32))) begin
           vcs.push_back(v);
           classes.push_back(c);
           weights.push_back(gen_weight[v][c]);

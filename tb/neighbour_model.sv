@@ -64,15 +64,23 @@ module neighbour_model #(
   int        req_vc_turn = 0;
   int        offer_vc_turn = 0;
 
+  // wait from a request of our ingress to the offer, drawn once per request
+  longint    wait_request [2][4];
+  int        wait_cycles [2][4];
+
   initial begin
     beat = '0;
     req = '0;
     offer_out = '0;
     ready = 1'b0;
     for (int v = 0; v < 2; v++)
-      for (int t = 0; t < PENDING_ENTRIES; t++) begin
-        eg_state[K][v][t] = ENTRY_EMPTY;
-        eg_id[K][v][t] = 0;
+      for (int t = 0; t < 4; t++) begin
+        wait_request[v][t] = -1;
+        wait_cycles[v][t] = 0;
+        if (t < PENDING_ENTRIES) begin
+          eg_state[K][v][t] = ENTRY_EMPTY;
+          eg_id[K][v][t] = 0;
+        end
       end
   end
 
@@ -289,6 +297,7 @@ module neighbour_model #(
           eg_state[K][vc][tag] = ENTRY_PENDING;
           eg_id[K][vc][tag] = id;
           eg_req_order[K][vc][tag] = req_order++;
+          eg_req_cycle[K][vc][tag] = t;
           pend[vc].delete(i);
           if (trace)
             note($sformatf("cycle %0d: neighbour %0d requests vc %0d tag %0d for %h", t, K, vc, tag, id));
@@ -315,6 +324,17 @@ module neighbour_model #(
     return 1'b0;
   endfunction
 
+  // with no wait set, an entry can be offered from the second cycle after its request
+  function automatic bit offer_due(longint t, int v, int tg);
+    if (nb_offer_wait_max[K] == 0)
+      return ig_req_cycle[K][v][tg] < t - 1;
+    if (wait_request[v][tg] != ig_req_cycle[K][v][tg]) begin
+      wait_request[v][tg] = ig_req_cycle[K][v][tg];
+      wait_cycles[v][tg] = $urandom_range(nb_offer_wait_min[K], nb_offer_wait_max[K]);
+    end
+    return t >= ig_req_cycle[K][v][tg] + wait_cycles[v][tg];
+  endfunction
+
   // an entry of our ingress that this egress would offer now, or -1
   function automatic int pick_entry(longint t);
     int best;
@@ -325,7 +345,7 @@ module neighbour_model #(
     if (nb_offer_mode[K] == MODE_RANDOM) begin
       for (int v = 0; v < 2; v++)
         for (int tg = 0; tg < PENDING_ENTRIES; tg++)
-          if (ig_state[K][v][tg] == ENTRY_PENDING && ig_req_cycle[K][v][tg] < t - 1 && !entry_offered(v, tg))
+          if (ig_state[K][v][tg] == ENTRY_PENDING && offer_due(t, v, tg) && !entry_offered(v, tg))
             choices.push_back(4 * v + tg);
       if (choices.size() == 0)
         return -1;
@@ -336,7 +356,7 @@ module neighbour_model #(
       v = (offer_vc_turn + turn) % 2;
       for (int tg = 0; tg < PENDING_ENTRIES; tg++) begin
         bit can;
-        if (ig_state[K][v][tg] != ENTRY_PENDING || ig_req_cycle[K][v][tg] >= t - 1 || entry_offered(v, tg))
+        if (ig_state[K][v][tg] != ENTRY_PENDING || !offer_due(t, v, tg) || entry_offered(v, tg))
           continue;
         if (nb_block_np[K] && ig_cls[K][v][tg] == CLASS_NP)
           continue;

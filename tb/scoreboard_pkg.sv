@@ -123,6 +123,7 @@ package scoreboard_pkg;
   int     eg_state [4][2][4];
   int     eg_id [4][2][4];
   longint eg_req_order [4][2][4];
+  longint eg_req_cycle [4][2][4];
   longint eg_accept_cycle [4][2][4];
 
   // offers made by our egress
@@ -194,6 +195,8 @@ package scoreboard_pkg;
   bit nb_offer_on [4];
   int nb_offer_pct [4];
   int nb_offer_mode [4];
+  int nb_offer_wait_min [4];
+  int nb_offer_wait_max [4];
   bit nb_block_np [4];
   int nb_busy_beats [4];
   bit nb_direct_go [4];
@@ -409,6 +412,8 @@ package scoreboard_pkg;
         nb_offer_on[k] = 1'b1;
         nb_offer_pct[k] = 100;
         nb_offer_mode[k] = MODE_OLDEST;
+        nb_offer_wait_min[k] = 0;
+        nb_offer_wait_max[k] = 0;
         nb_block_np[k] = 1'b0;
         nb_busy_beats[k] = 0;
         nb_direct_go[k] = 1'b0;
@@ -471,6 +476,7 @@ package scoreboard_pkg;
             eg_state[k][v][t] = ENTRY_EMPTY;
             eg_id[k][v][t] = 0;
             eg_req_order[k][v][t] = 0;
+            eg_req_cycle[k][v][t] = 0;
             eg_accept_cycle[k][v][t] = 0;
           end
       end

@@ -19,6 +19,9 @@ package tlp_gen_pkg;
 
   int ro_pct = 20;
 
+  // share of posted TLPs towards the upstream slice that are messages
+  int upstream_msg_pct = 30;
+
   // a TLP for the receive port that the bridges route to dest; -1 when none was found
   // a TLP from neighbour slice origin for our transmit port
   // a TLP whose type the receive side must reject
@@ -166,7 +169,7 @@ package tlp_gen_pkg;
       int roll;
       roll = $urandom_range(0, 99);
       case (cls)
-        CLASS_P:  return (dest == int'(regs.link_ctrl[6:4]) && roll < 30) ? KIND_MSG : KIND_MEM;
+        CLASS_P:  return (dest == int'(regs.link_ctrl[6:4]) && roll < upstream_msg_pct) ? KIND_MSG : KIND_MEM;
         CLASS_NP: return roll < 55 ? KIND_MEM : (roll < 80 ? KIND_CFG : KIND_IO);
         default:  return KIND_CPL;
       endcase
