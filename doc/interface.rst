@@ -509,7 +509,7 @@ The later TLP (row) may pass the earlier one (column) as follows.
      - yes
      - yes
    * - NP
-     - no (yes with ro)
+     - no
      - yes
      - yes
    * - CPL

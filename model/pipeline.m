@@ -119,7 +119,7 @@ function may_pass(later: class_t; later_ro: boolean; earlier: class_t): boolean;
 begin
   switch earlier
   case P:
-    return later_ro;
+    return later_ro & later != NP;
   case NP:
     return true;
   case CPL:

@@ -260,10 +260,11 @@ module ingress_entries #(
     end
 
     // may this entry pass each older one
+    // ro lets only a posted request or a completion pass a posted request
     always_comb begin
       for (int i = 0; i < P; i++) begin
         case (class_code[BASE+i])
-          2'd0: pass[i] = ro[e];
+          2'd0: pass[i] = ro[e] & (class_code[e] != 2'd1);
           2'd1: pass[i] = 1'b1;
           default: pass[i] = class_code[e] != 2'd2;
         endcase

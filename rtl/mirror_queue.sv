@@ -164,7 +164,7 @@ module mirror_queue #(
       blocked[e] = 1'b0;
       for (int j = 0; j < E; j++) begin
         logic conflict;
-        conflict = ((class_code[j] == 2'd0) && !ro[e])
+        conflict = ((class_code[j] == 2'd0) && (!ro[e] || (class_code[e] == 2'd1)))
                  || ((class_code[j] == 2'd2) && (class_code[e] == 2'd2));
         if (j != e && valid[j] && (!inflight[j] || resolving[j]) && older[j][e] && conflict) begin
           blocked[e] = 1'b1;
@@ -176,7 +176,7 @@ module mirror_queue #(
     incoming_blocked = 1'b0;
     for (int j = 0; j < E; j++) begin
       logic conflict;
-      conflict = ((class_code[j] == 2'd0) && !alloc_ro)
+      conflict = ((class_code[j] == 2'd0) && (!alloc_ro || (alloc_class == 2'd1)))
                || ((class_code[j] == 2'd2) && (alloc_class == 2'd2));
       if (valid[j] && (!inflight[j] || resolving[j]) && !alloc_hit[j] && conflict) begin
         incoming_blocked = 1'b1;

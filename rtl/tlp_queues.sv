@@ -204,10 +204,10 @@ module tlp_queues #(
       end
     end
 
-    // no passing an older posted head without ro
+    // a non-posted head never passes an older posted head, the others only with ro
     assign busy = load_valid & (load_group == 3'(g));
     assign take_p = present[0] & room_one;
-    assign take_np = present[1] & room_two & ~(present[0] & p_before_np & ~head_ro[3*g+1]);
+    assign take_np = present[1] & room_two & ~(present[0] & p_before_np);
     assign take_cpl = present[2] & room_one & ~(present[0] & p_before_cpl & ~head_ro[3*g+2]);
 
     // oldest first
