@@ -125,11 +125,13 @@ module mirror_queue #(
   // cycle as the youngest contender
   logic [E-1:0] resolving;
   logic [E-1:0] blocked;
+  logic [E-1:0] held;
   logic [E-1:0] credit;
   logic [E-1:0] room;
   logic [E-1:0] eligible;
   logic [E-1:0] pick;
   logic         incoming_blocked;
+  logic         incoming_held;
   logic         incoming_credit;
   logic         incoming_eligible;
   logic         incoming_pick;
@@ -160,26 +162,36 @@ module mirror_queue #(
       credit[e] = header[uncounted] && ((uncounted == 2'd0) ? data_exact[e] : data_margin[e]);
       room[e] = header[uncounted + 2'd1] && data_margin[e];
 
-      // an entry resolving now may come back from a lapse, so it still blocks
+      // an entry resolving now blocks only if it lapses, see held
       blocked[e] = 1'b0;
+      held[e] = 1'b0;
       for (int j = 0; j < E; j++) begin
         logic conflict;
         conflict = ((class_code[j] == 2'd0) && (!ro[e] || (class_code[e] == 2'd1)))
                  || ((class_code[j] == 2'd2) && (class_code[e] == 2'd2));
-        if (j != e && valid[j] && (!inflight[j] || resolving[j]) && older[j][e] && conflict) begin
-          blocked[e] = 1'b1;
+        if (j != e && valid[j] && older[j][e] && conflict) begin
+          if (resolving[j]) begin
+            held[e] = 1'b1;
+          end else if (!inflight[j]) begin
+            blocked[e] = 1'b1;
+          end
         end
       end
       eligible[e] = valid[e] && !inflight[e] && !alloc_hit[e] && !blocked[e] && credit[e];
     end
 
     incoming_blocked = 1'b0;
+    incoming_held = 1'b0;
     for (int j = 0; j < E; j++) begin
       logic conflict;
       conflict = ((class_code[j] == 2'd0) && (!alloc_ro || (alloc_class == 2'd1)))
                || ((class_code[j] == 2'd2) && (alloc_class == 2'd2));
-      if (valid[j] && (!inflight[j] || resolving[j]) && !alloc_hit[j] && conflict) begin
-        incoming_blocked = 1'b1;
+      if (valid[j] && !alloc_hit[j] && conflict) begin
+        if (resolving[j]) begin
+          incoming_held = 1'b1;
+        end else if (!inflight[j]) begin
+          incoming_blocked = 1'b1;
+        end
       end
     end
     incoming_credit = (alloc_need <= 6'd32)
@@ -200,7 +212,12 @@ module mirror_queue #(
   end
 
   // candidate for the pick in the next cycle
+  // The pick assumes that the offer resolving now is accepted, because
+  // resolve_accept arrives late. On a lapse it only withdraws a pick that must
+  // stay behind the lapsing entry, one gate ahead of the candidate register,
+  // and the lapsed entry is eligible again in the next cycle.
   logic       candidate_next;
+  logic       candidate_held;
   logic [1:0] tag_next;
   logic [1:0] class_next;
   logic [5:0] need_next;
@@ -210,6 +227,7 @@ module mirror_queue #(
 
   always_comb begin
     candidate_next = !clear && ((eligible != '0) || incoming_eligible);
+    candidate_held = (incoming_pick && incoming_held) || ((pick & held) != '0);
     tag_next = incoming_pick ? alloc_tag : 2'd0;
     class_next = incoming_pick ? alloc_class : 2'd0;
     need_next = incoming_pick ? alloc_need : 6'd0;
@@ -230,7 +248,7 @@ module mirror_queue #(
     if (rst) begin
       candidate <= 1'b0;
     end else begin
-      candidate <= candidate_next;
+      candidate <= candidate_next && (resolve_accept || !candidate_held);
     end
   end
 
