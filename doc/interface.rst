@@ -429,6 +429,10 @@ the egress, which keeps a mirror of each entry from the request, sees the
 same age order as the ingress.
 
 A non-posted TLP never takes the last free entry of its neighbour and VC.
+Unless the other ``PENDING_ENTRIES - 1`` entries all hold non-posted TLPs,
+no younger TLP of the same neighbour and VC takes an entry ahead of a
+non-posted TLP waiting at the head of its queue, which therefore waits for
+at most two entries to be freed once no older TLP is queued.
 
 Offer and acceptance
 ~~~~~~~~~~~~~~~~~~~~

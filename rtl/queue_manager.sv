@@ -179,6 +179,7 @@ module queue_manager #(
 
   // queues and loader
   logic [ENTRIES-1:0]    entry_empty;
+  logic [ENTRIES*2-1:0]  entry_class;
   logic                  load_valid;
   logic [ENTRY_BITS-1:0] load_entry;
   logic [6:0]            load_hdr;
@@ -202,6 +203,7 @@ module queue_manager #(
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
     .entry_empty    (entry_empty),
+    .entry_class    (entry_class),
     .load_valid     (load_valid),
     .load_entry     (load_entry),
     .load_hdr       (load_hdr),
@@ -225,7 +227,6 @@ module queue_manager #(
   logic [ENTRIES*8-1:0]     entry_second;
   logic [ENTRIES*8-1:0]     entry_third;
   logic [ENTRIES*4-1:0]     entry_beats;
-  logic [ENTRIES*2-1:0]     entry_class;
   logic [ENTRIES*4-1:0]     entry_dwords;
   logic [ENTRIES-1:0]       entry_done;
   logic [ENTRIES*7-1:0]     entry_hdr;

@@ -15,6 +15,7 @@ module tlp_queues #(
   input  logic [3:0]            enqueue_dwords,
 
   input  logic [ENTRIES-1:0]    entry_empty,
+  input  logic [ENTRIES*2-1:0]  entry_class,
   output logic                  load_valid,
   output logic [ENTRY_BITS-1:0] load_entry,
   output logic [6:0]            load_hdr,
@@ -163,8 +164,11 @@ module tlp_queues #(
     logic         p_before_cpl;
     logic         np_before_cpl;
     logic [P-1:0] empty;
+    logic [P-1:0] nonposted;
     logic         room_one;
     logic         room_two;
+    logic         drains;
+    logic         np_waits;
     logic         busy;
     logic         take_p;
     logic         take_np;
@@ -185,6 +189,10 @@ module tlp_queues #(
     assign empty = entry_empty[g*P +: P];
     assign room_one = |empty;
 
+    for (genvar i = 0; i < P; i++) begin : g_slot
+      assign nonposted[i] = entry_class[2*(g*P+i) +: 2] == 2'd1;
+    end
+
     always_comb begin
       room_two = 1'b0;
       for (int i = 0; i < P; i++) begin
@@ -204,11 +212,21 @@ module tlp_queues #(
       end
     end
 
+    // last free entry kept for an older non-posted head
+    // Younger posted and completion heads leave the single free entry to a
+    // waiting non-posted head while an occupied entry holds a posted TLP or a
+    // completion, which drains and frees the second entry that the non-posted
+    // head needs. While every other entry holds a non-posted TLP they take it,
+    // so they never wait behind a non-posted TLP that cannot go.
+    assign drains = |(~empty & ~nonposted);
+    assign np_waits = present[1] & ~room_two & drains;
+
     // a non-posted head never passes an older posted head, the others only with ro
     assign busy = load_valid & (load_group == 3'(g));
-    assign take_p = present[0] & room_one;
+    assign take_p = present[0] & room_one & ~(np_waits & ~p_before_np);
     assign take_np = present[1] & room_two & ~(present[0] & p_before_np);
-    assign take_cpl = present[2] & room_one & ~(present[0] & p_before_cpl & ~head_ro[3*g+2]);
+    assign take_cpl = present[2] & room_one & ~(present[0] & p_before_cpl & ~head_ro[3*g+2])
+                    & ~(np_waits & ~np_before_cpl);
 
     // oldest first
     assign pick_p = take_p & (~take_np | p_before_np) & (~take_cpl | p_before_cpl);
