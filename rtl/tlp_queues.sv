@@ -37,6 +37,9 @@ module tlp_queues #(
   logic [23:0] head_ro;
   logic [3:0]  head_dwords [24];
   logic [7:0]  stamp_count [8];
+  logic [23:0] cut;
+  logic [6:0]  cut_hdr [24];
+  logic [3:0]  live;
 
   // link rows, successor with its stamp, ro and last-beat dwords
   logic [19:0] link [128];
@@ -50,7 +53,6 @@ module tlp_queues #(
   logic [4:0]  pop_queue;
   logic [6:0]  pop_hdr;
   logic [19:0] pop_link;
-  logic        popped;
 
   logic [2:0]  enqueue_group;
   logic [7:0]  enqueue_stamp;
@@ -59,8 +61,8 @@ module tlp_queues #(
   logic [4:0]  drain_next;
   logic        drain_ok;
   logic [4:0]  drain_queue;
-  logic [1:0]  drain_neighbour_next;
-  logic [1:0]  drain_neighbour;
+  logic        drain_stale;
+  logic        drain_wait;
 
   // pop port, shared by the loader and the drain
   assign pop_valid = load_valid | drain_take;
@@ -120,6 +122,28 @@ module tlp_queues #(
         tail[q] <= enqueue_hdr;
       end
     end
+
+    // cut at the tail while the neighbour is absent
+    // Every TLP up to the cut is drained, also after the neighbour returns, and
+    // its new TLPs queue behind the cut. A cut queue that is empty once the
+    // neighbour is back has nothing left to drain.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cut[q] <= 1'b0;
+      end else if (!ready[q/6]) begin
+        cut[q] <= 1'b1;
+      end else if (!filled[q] || (pop_here && (pop_hdr == cut_hdr[q]))) begin
+        cut[q] <= 1'b0;
+      end
+      if (!ready[q/6]) begin
+        cut_hdr[q] <= enqueue_here ? enqueue_hdr : tail[q];
+      end
+    end
+  end
+
+  // no loads towards a neighbour until its cut queues are drained
+  for (genvar k = 0; k < 4; k++) begin : g_live
+    assign live[k] = ready[k] & ~|cut[6*k +: 6];
   end
 
   // link rows, one clock gate per row
@@ -233,7 +257,7 @@ module tlp_queues #(
     assign pick_np = take_np & ~pick_p & (~take_cpl | np_before_cpl);
     assign pick_cpl = take_cpl & ~pick_p & ~pick_np;
 
-    assign want[g] = ready[g/2] & ~busy & (take_p | take_np | take_cpl);
+    assign want[g] = live[g/2] & ~busy & ~drain_wait & (take_p | take_np | take_cpl);
     assign pick_class[g] = {pick_cpl, pick_np};
   end
 
@@ -287,34 +311,34 @@ module tlp_queues #(
     end
   end
 
-  // queues of an absent neighbour drain into the release walker
+  // cut queues drain into the release walker
   always_comb begin
     drain_found = 1'b0;
     drain_next = '0;
-    drain_neighbour_next = '0;
     for (int q = 23; q >= 0; q--) begin
-      if (filled[q] && !ready[q/6]) begin
+      if (filled[q] && cut[q]) begin
         drain_found = 1'b1;
         drain_next = 5'(q);
-        drain_neighbour_next = 2'(q / 6);
       end
     end
   end
 
-  // a candidate is stale in the cycle after any pop
+  // Loads never pop a cut queue, so only a drain of the same queue makes the
+  // registered candidate stale.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_ok <= 1'b0;
-      popped <= 1'b0;
+      drain_stale <= 1'b0;
     end else begin
       drain_ok <= drain_found;
-      popped <= pop_valid;
+      drain_stale <= drain_take & (drain_queue == drain_next);
     end
     drain_queue <= drain_next;
-    drain_neighbour <= drain_neighbour_next;
     drain_hdr <= head[drain_next];
   end
 
-  assign drain_valid = drain_ok & ~popped & ~load_valid & ~ready[drain_neighbour];
+  // a drain held off by a load stops the loader for the next cycle
+  assign drain_wait = drain_ok & ~drain_stale & load_valid;
+  assign drain_valid = drain_ok & ~drain_stale & ~load_valid;
 
 endmodule
