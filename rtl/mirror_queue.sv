@@ -213,9 +213,11 @@ module mirror_queue #(
 
   // candidate for the pick in the next cycle
   // The pick assumes that the offer resolving now is accepted, because
-  // resolve_accept arrives late. On a lapse it only withdraws a pick that must
-  // stay behind the lapsing entry, one gate ahead of the candidate register,
-  // and the lapsed entry is eligible again in the next cycle.
+  // resolve_accept arrives late. On a lapse it withdraws the candidate, one
+  // gate ahead of its register, whenever an eligible entry or the request must
+  // stay behind the lapsing entry. The test leaves out the pick to stay as
+  // shallow as candidate_next. The lapsed entry is eligible again in the next
+  // cycle.
   logic       candidate_next;
   logic       candidate_held;
   logic [1:0] tag_next;
@@ -227,7 +229,7 @@ module mirror_queue #(
 
   always_comb begin
     candidate_next = !clear && ((eligible != '0) || incoming_eligible);
-    candidate_held = (incoming_pick && incoming_held) || ((pick & held) != '0);
+    candidate_held = (incoming_eligible && incoming_held) || ((eligible & held) != '0);
     tag_next = incoming_pick ? alloc_tag : 2'd0;
     class_next = incoming_pick ? alloc_class : 2'd0;
     need_next = incoming_pick ? alloc_need : 6'd0;
