@@ -15,6 +15,7 @@ module tlp_queues #(
   input  logic [3:0]            enqueue_dwords,
 
   input  logic [ENTRIES-1:0]    entry_empty,
+  input  logic [ENTRIES*2-1:0]  entry_class,
   output logic                  load_valid,
   output logic [ENTRY_BITS-1:0] load_entry,
   output logic [6:0]            load_hdr,
@@ -36,6 +37,9 @@ module tlp_queues #(
   logic [23:0] head_ro;
   logic [3:0]  head_dwords [24];
   logic [7:0]  stamp_count [8];
+  logic [23:0] cut;
+  logic [6:0]  cut_hdr [24];
+  logic [3:0]  live;
 
   // link rows, successor with its stamp, ro and last-beat dwords
   logic [19:0] link [128];
@@ -49,7 +53,6 @@ module tlp_queues #(
   logic [4:0]  pop_queue;
   logic [6:0]  pop_hdr;
   logic [19:0] pop_link;
-  logic        popped;
 
   logic [2:0]  enqueue_group;
   logic [7:0]  enqueue_stamp;
@@ -58,8 +61,8 @@ module tlp_queues #(
   logic [4:0]  drain_next;
   logic        drain_ok;
   logic [4:0]  drain_queue;
-  logic [1:0]  drain_neighbour_next;
-  logic [1:0]  drain_neighbour;
+  logic        drain_stale;
+  logic        drain_wait;
 
   // pop port, shared by the loader and the drain
   assign pop_valid = load_valid | drain_take;
@@ -119,6 +122,28 @@ module tlp_queues #(
         tail[q] <= enqueue_hdr;
       end
     end
+
+    // cut at the tail while the neighbour is absent
+    // Every TLP up to the cut is drained, also after the neighbour returns, and
+    // its new TLPs queue behind the cut. A cut queue that is empty once the
+    // neighbour is back has nothing left to drain.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        cut[q] <= 1'b0;
+      end else if (!ready[q/6]) begin
+        cut[q] <= 1'b1;
+      end else if (!filled[q] || (pop_here && (pop_hdr == cut_hdr[q]))) begin
+        cut[q] <= 1'b0;
+      end
+      if (!ready[q/6]) begin
+        cut_hdr[q] <= enqueue_here ? enqueue_hdr : tail[q];
+      end
+    end
+  end
+
+  // no loads towards a neighbour until its cut queues are drained
+  for (genvar k = 0; k < 4; k++) begin : g_live
+    assign live[k] = ready[k] & ~|cut[6*k +: 6];
   end
 
   // link rows, one clock gate per row
@@ -163,8 +188,11 @@ module tlp_queues #(
     logic         p_before_cpl;
     logic         np_before_cpl;
     logic [P-1:0] empty;
+    logic [P-1:0] nonposted;
     logic         room_one;
     logic         room_two;
+    logic         drains;
+    logic         np_waits;
     logic         busy;
     logic         take_p;
     logic         take_np;
@@ -185,6 +213,10 @@ module tlp_queues #(
     assign empty = entry_empty[g*P +: P];
     assign room_one = |empty;
 
+    for (genvar i = 0; i < P; i++) begin : g_slot
+      assign nonposted[i] = entry_class[2*(g*P+i) +: 2] == 2'd1;
+    end
+
     always_comb begin
       room_two = 1'b0;
       for (int i = 0; i < P; i++) begin
@@ -204,18 +236,28 @@ module tlp_queues #(
       end
     end
 
-    // no passing an older posted head without ro
+    // last free entry kept for an older non-posted head
+    // Younger posted and completion heads leave the single free entry to a
+    // waiting non-posted head while an occupied entry holds a posted TLP or a
+    // completion, which drains and frees the second entry that the non-posted
+    // head needs. While every other entry holds a non-posted TLP they take it,
+    // so they never wait behind a non-posted TLP that cannot go.
+    assign drains = |(~empty & ~nonposted);
+    assign np_waits = present[1] & ~room_two & drains;
+
+    // a non-posted head never passes an older posted head, the others only with ro
     assign busy = load_valid & (load_group == 3'(g));
-    assign take_p = present[0] & room_one;
-    assign take_np = present[1] & room_two & ~(present[0] & p_before_np & ~head_ro[3*g+1]);
-    assign take_cpl = present[2] & room_one & ~(present[0] & p_before_cpl & ~head_ro[3*g+2]);
+    assign take_p = present[0] & room_one & ~(np_waits & ~p_before_np);
+    assign take_np = present[1] & room_two & ~(present[0] & p_before_np);
+    assign take_cpl = present[2] & room_one & ~(present[0] & p_before_cpl & ~head_ro[3*g+2])
+                    & ~(np_waits & ~np_before_cpl);
 
     // oldest first
     assign pick_p = take_p & (~take_np | p_before_np) & (~take_cpl | p_before_cpl);
     assign pick_np = take_np & ~pick_p & (~take_cpl | np_before_cpl);
     assign pick_cpl = take_cpl & ~pick_p & ~pick_np;
 
-    assign want[g] = ready[g/2] & ~busy & (take_p | take_np | take_cpl);
+    assign want[g] = live[g/2] & ~busy & ~drain_wait & (take_p | take_np | take_cpl);
     assign pick_class[g] = {pick_cpl, pick_np};
   end
 
@@ -269,34 +311,34 @@ module tlp_queues #(
     end
   end
 
-  // queues of an absent neighbour drain into the release walker
+  // cut queues drain into the release walker
   always_comb begin
     drain_found = 1'b0;
     drain_next = '0;
-    drain_neighbour_next = '0;
     for (int q = 23; q >= 0; q--) begin
-      if (filled[q] && !ready[q/6]) begin
+      if (filled[q] && cut[q]) begin
         drain_found = 1'b1;
         drain_next = 5'(q);
-        drain_neighbour_next = 2'(q / 6);
       end
     end
   end
 
-  // a candidate is stale in the cycle after any pop
+  // Loads never pop a cut queue, so only a drain of the same queue makes the
+  // registered candidate stale.
   always_ff @(posedge clk) begin
     if (rst) begin
       drain_ok <= 1'b0;
-      popped <= 1'b0;
+      drain_stale <= 1'b0;
     end else begin
       drain_ok <= drain_found;
-      popped <= pop_valid;
+      drain_stale <= drain_take & (drain_queue == drain_next);
     end
     drain_queue <= drain_next;
-    drain_neighbour <= drain_neighbour_next;
     drain_hdr <= head[drain_next];
   end
 
-  assign drain_valid = drain_ok & ~popped & ~load_valid & ~ready[drain_neighbour];
+  // a drain held off by a load stops the loader for the next cycle
+  assign drain_wait = drain_ok & ~drain_stale & load_valid;
+  assign drain_valid = drain_ok & ~drain_stale & ~load_valid;
 
 endmodule
