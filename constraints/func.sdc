@@ -30,14 +30,15 @@ set_input_delay {*}[at_mean_arrival link_clk] -max 500 [get_ports link_rst_n]
 set_input_delay {*}[at_mean_arrival link_clk] -min 0 [get_ports link_rst_n]
 
 # Each domain's joint-reset synchronizer is released by either reset port
-# (their OR), so the other domain's port reaches it with no common clock. It
-# is bounded by one period of the receiving clock, as the crossings below,
-# counted from the outside launch. OpenSTA keeps the launching tree's mean
-# arrival, which the input delay is referenced to, under
-# -ignore_clock_latency, so that arrival is added back to the bound: the
-# latest over the loaded corners, 0 before the tree. The check counts the
-# reference register's late arrival, above the mean, so the bound errs on
-# the tight side.
+# (their OR), so the other domain's port reaches it with no common clock. A
+# release is one edge into both stages of a synchronizer, not a count, so the
+# skew rule of the Gray counts does not bind it. It is bounded by one period
+# of the receiving clock, as the register crossings below, counted from the
+# outside launch. OpenSTA keeps the launching tree's mean arrival, which the
+# input delay is referenced to, under -ignore_clock_latency, so that arrival
+# is added back to the bound: the latest over the loaded corners, 0 before the
+# tree. The check counts the reference register's late arrival, above the
+# mean, so the bound errs on the tight side.
 proc latest_mean_arrival {clock} {
   lassign [::clock_arrival::measure $clock] name pins means
   if {![dict size $means]} {
