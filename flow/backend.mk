@@ -81,7 +81,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds
 VIEWS = $(BUILD)/views
 CORNERS = SS TT FF
 
-views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib) sdc-views
 
 $(STAMPS)/views_%: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.odb $(BUILD)/6_final.spef flow/platform.tcl flow/timing.tcl flow/views.tcl $(SDC_FILES))
@@ -89,6 +89,36 @@ $(STAMPS)/views_%: $(BUILD)/6_final.odb FORCE
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/views_%
 	@mkdir -p $(VIEWS)
 	$(call run,CORNER=$* $(OPENROAD) flow/views.tcl,views_$*)
+
+# Plain SDC of each mode, with what the mode files compute resolved on the
+# final database, and read back at once in a fresh OpenSTA session.
+MODES = func shift capture
+SDC_VIEWS ?= $(VIEWS)
+SDC_VIEW_DESIGN ?= $(BUILD)/6_final.odb
+SDC_VIEW_SPEF ?= $(BUILD)/6_final.spef
+SDC_VIEW_NETLIST ?= $(BUILD)/6_final.v
+SDC_VIEW_TREE ?= 1
+SDC_VIEW_CHECKS ?= $(BUILD)/checks/sdc_views
+
+sdc-views: $(foreach mode,$(MODES),$(SDC_VIEWS)/$(TOP)_$(mode).sdc)
+
+# make keeps an intermediate file only under its rule's own pattern
+.PRECIOUS: $(STAMPS)/sdc_view_%
+
+$(STAMPS)/sdc_view_%: $(SDC_VIEW_DESIGN) FORCE
+	$(call stamp,$(SDC_VIEW_DESIGN) $(SDC_VIEW_SPEF) $(SDC_VIEW_NETLIST) flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/sdc_views.tcl scripts/sdc_view_check.sh $(SDC_FILES),$(SDC_VIEWS) $(SDC_VIEW_TREE))
+
+$(SDC_VIEWS)/$(TOP)_%.sdc: $(STAMPS)/sdc_view_%
+	@mkdir -p $(SDC_VIEWS) $(SDC_VIEW_CHECKS)
+	@rm -f $@
+	$(call run,MODE=$* DESIGN=$(SDC_VIEW_DESIGN) SPEF=$(SDC_VIEW_SPEF) TREE=$(SDC_VIEW_TREE) OUT=$@ WRITTEN=$(SDC_VIEW_CHECKS)/$(TOP)_$*_written.sdc $(OPENROAD) flow/sdc_views.tcl,sdc_view_$*)
+	@scripts/sdc_view_check.sh $@ $(SDC_VIEW_NETLIST) $(SDC_VIEW_CHECKS) $(SDC_VIEW_CHECKS)/$(TOP)_$*_written.sdc || { rm -f $@; exit 1; }
+
+# The generator and its check on the synthesized netlist, before the tree,
+# where the port budgets have no reference pins yet.
+sdc-views-synth: $(BUILD)/1_synth.v
+	@$(MAKE) --no-print-directory sdc-views SDC_VIEWS=$(BUILD)/checks/sdc_synth SDC_VIEW_CHECKS=$(BUILD)/checks/sdc_synth \
+	  SDC_VIEW_DESIGN=$(BUILD)/1_synth.v SDC_VIEW_SPEF= SDC_VIEW_NETLIST=$(BUILD)/1_synth.v SDC_VIEW_TREE=0
 
 # insertion delay and skew of each clock, in func and capture, at every corner
 CLOCK_ODB ?= $(BUILD)/6_final.odb
@@ -104,7 +134,7 @@ $(REPORTS)/clock_report.txt: $(STAMPS)/clock_report
 	@cp $(LOGS)/clock_report.log $@
 	@cat $@
 
-.PHONY: cts grt route finish gds views eco clock-report
+.PHONY: cts grt route finish gds views sdc-views sdc-views-synth eco clock-report
 
 # sign-off: the layout from scratch, the project's own checks on the final
 # netlist and database beside the sign-off run, recorded in runs/signoff.csv

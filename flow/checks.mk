@@ -5,7 +5,7 @@ SCAN_NETLIST ?= $(BUILD)/3_place.v
 SLVT_DESIGN ?= $(BUILD)/1_synth.v
 
 .PHONY: check-own check-occ check-scan check-reset check-slvt
-.PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy
+.PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy check-sdc-views-bad
 
 # every check runs, and any failure fails the target
 check-own:
@@ -86,3 +86,18 @@ check-swaps-toy:
 	@PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -no_splash -exit tests/cases/vt_swap_toy.tcl \
 	  > $(CHECKS)/swaps-toy/log.txt 2>&1 || { cat $(CHECKS)/swaps-toy/log.txt; exit 1; }
 	@grep -v '^\[INFO ODB' $(CHECKS)/swaps-toy/log.txt
+
+# Functional views with one port misspelled, with the reasons of the
+# core_clk to link_clk bounds taken out, and with that bound at 1000 ps
+# against the source as read; SDC_VIEWS=$(BUILD)/checks/sdc_synth,
+# SDC_VIEW_CHECKS=$(BUILD)/checks/sdc_synth and SDC_VIEW_NETLIST=$(BUILD)/1_synth.v
+# take the views of sdc-views-synth.
+check-sdc-views-bad:
+	@mkdir -p $(CHECKS)/sdc-bad-name $(CHECKS)/sdc-bad-reason $(CHECKS)/sdc-bad-bound
+	@test -s $(SDC_VIEWS)/$(TOP)_func.sdc || { echo "FAIL sdc view: $(SDC_VIEWS)/$(TOP)_func.sdc not found"; exit 1; }
+	@sed 's/\[get_ports tx_ready\]/[get_ports tx_readiness]/' $(SDC_VIEWS)/$(TOP)_func.sdc > $(CHECKS)/sdc-bad-name/$(TOP)_func.sdc
+	$(call expect_failure,scripts/sdc_view_check.sh $(CHECKS)/sdc-bad-name/$(TOP)_func.sdc $(SDC_VIEW_NETLIST) $(CHECKS)/sdc-bad-name,$(CHECKS)/sdc-bad-name,warning while reading: STA-.*tx_readiness)
+	@awk '/^# core_clk to link_clk/ {skip = 1} skip && /^#/ {next} {skip = 0; print}' $(SDC_VIEWS)/$(TOP)_func.sdc > $(CHECKS)/sdc-bad-reason/$(TOP)_func.sdc
+	$(call expect_failure,scripts/sdc_view_check.sh $(CHECKS)/sdc-bad-reason/$(TOP)_func.sdc $(SDC_VIEW_NETLIST) $(CHECKS)/sdc-bad-reason,$(CHECKS)/sdc-bad-reason,set_max_delay without a reason)
+	@sed 's/^set_max_delay 941 \(.*-from \[get_clocks core_clk\] -to \[get_clocks link_clk\]\)/set_max_delay 1000 \1/' $(SDC_VIEWS)/$(TOP)_func.sdc > $(CHECKS)/sdc-bad-bound/$(TOP)_func.sdc
+	$(call expect_failure,scripts/sdc_view_check.sh $(CHECKS)/sdc-bad-bound/$(TOP)_func.sdc $(SDC_VIEW_NETLIST) $(CHECKS)/sdc-bad-bound $(SDC_VIEW_CHECKS)/$(TOP)_func_written.sdc,$(CHECKS)/sdc-bad-bound,differs from the source)

@@ -55,5 +55,4 @@ if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$::env(TOP).lef
   file copy -force $::env(BUILD)/6_final.v $views/$::env(TOP).v
   file copy -force $::env(BUILD)/6_final.spef $views/$::env(TOP).spef
-  write_sdc -no_timestamp $views/$::env(TOP).sdc
 }
