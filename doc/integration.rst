@@ -267,22 +267,52 @@ Hand-off views
 --------------
 
 The Makefile builds these views from the routed database of the block.
+``make views`` writes them to ``build/views``, except the GDS, which
+``make gds`` writes as ``build/6_final.gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``6_final.gds``
      - layout, with the macros' layout merged
    * - LEF
+     - ``delphos_vca.lef``
      - abstract with signal and power pins and obstructions
    * - Liberty
+     - ``delphos_vca_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing model of the ports, one per corner
    * - Netlist
+     - ``delphos_vca.v``
      - Verilog netlist after routing, with scan chains
    * - SPEF
-     - extracted parasitics, one per corner
+     - ``delphos_vca.spef``
+     - extracted parasitics, one file for all three corners
    * - SDC
-     - constraints for func, shift and capture, each exception with its
-       written reason
+     - ``delphos_vca_func.sdc``, ``_shift.sdc``, ``_capture.sdc``
+     - constraints of each mode in plain SDC, each exception under the
+       comment that gives its reason
+
+The PDK has one set of extraction rules with a single RC corner, so the
+block is extracted once and the same SPEF is read at SS, TT and FF. Only
+the cells change between corners.
+
+Each SDC view holds the constraints that sign-off reads for its mode, with
+every value resolved on the routed database. Times are in ps and
+capacitances in fF. The port budgets count from the mean arrival of their
+clock at the block's registers, so each input and output delay carries a
+``-reference_pin`` at the register nearest that mean at every corner, and
+the clocks are propagated. The joint-reset bounds include the latest mean
+arrival of the launching clock. The views source no script and use only
+SDC 2.1 commands with literal values. Each view is read back in a fresh
+OpenSTA session when it is written, with the slow corner's Liberty and the
+netlist, and it must read without a warning and give the same constraints
+as the source files.
+
+In func, ``test_mode`` is held at 0, which holds the OCC clock gates open.
+OpenSTA passes no clock edge through a clock gate whose enable is held at
+1, so in OpenSTA the registers behind those gates are timed only with the
+case on ``test_mode`` removed after the view is read.

@@ -285,6 +285,8 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, read in place.
 | `make clock-report` | insertion delay and skew of every domain at every sink, in func and capture, at SS, TT and FF |
 | `make model` | the two Murphi models of the crossbar protocol (outside CI) |
 | `make check-own` | the project's own netlist checks: OCC pulses, scan shift, four-state reset, SLVT share |
+| `make sdc-views-synth` | the hand-off SDC of each mode written from `build/1_synth.v` into `build/checks/sdc_synth` and read back in a fresh OpenSTA session, as `make views` does on the routed database |
+| `make check-sdc-views-bad SDC_VIEWS=build/checks/sdc_synth SDC_VIEW_CHECKS=build/checks/sdc_synth SDC_VIEW_NETLIST=build/1_synth.v` | the SDC view check on three broken copies of the functional view, each of which must fail |
 | `make check-swaps-toy` | the ECO stage's threshold swaps on a toy netlist: a hold miss mended, a setup miss reduced, a swap to another outline refused |
 | `signoff run signoff/delphos_vca.toml` | the sign-off run |
 
