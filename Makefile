@@ -96,6 +96,6 @@ $(REPORTS)/3_1_gpl_%.txt: $(STAMPS)/3_1_gpl_%
 	$(call run,STAGE=3_1_gpl MODE=$* $(OPENROAD) flow/report.tcl,3_1_gpl_$*)
 	@cat $@
 
-.PRECIOUS: $(STAMPS)/%
+.PRECIOUS: $(STAMPS)/% $(STAMPS)/3_place_% $(STAMPS)/3_1_gpl_% $(STAMPS)/views_%
 
 FORCE:
