@@ -45,32 +45,54 @@ module ingress_entries #(
 
   localparam int P = PENDING_ENTRIES;
 
+  // stage states, a TLP from its load until its request
   localparam logic [2:0] EMPTY = 3'd0;
   localparam logic [2:0] LOAD  = 3'd1;
   localparam logic [2:0] READ  = 3'd2;
   localparam logic [2:0] HELD  = 3'd3;
-  localparam logic [2:0] OPEN  = 3'd4;
-  localparam logic [2:0] SEND  = 3'd5;
-  localparam logic [2:0] DONE  = 3'd6;
+  localparam logic [2:0] DROP  = 3'd4;
 
-  logic [2:0]   state [ENTRIES];
+  // entry states, a TLP from its request until its last beat
+  localparam logic [1:0] IDLE    = 2'd0;
+  localparam logic [1:0] OPEN    = 2'd1;
+  localparam logic [1:0] SEND    = 2'd2;
+  localparam logic [1:0] RELEASE = 2'd3;
+
+  logic [2:0]   stage_state [ENTRIES];
+  logic [6:0]   stage_hdr [ENTRIES];
+  logic [1:0]   stage_class [ENTRIES];
+  logic         stage_ro [ENTRIES];
+  logic [3:0]   stage_dwords [ENTRIES];
+  logic [3:0]   stage_beats [ENTRIES];
+  logic [5:0]   credits [ENTRIES];
+  logic [7:0]   first [ENTRIES];
+  logic [7:0]   stage_second [ENTRIES];
+  logic [7:0]   stage_third [ENTRIES];
+  logic [P-1:0] loaded_before [ENTRIES];
+
+  logic [1:0]   state [ENTRIES];
   logic [6:0]   hdr [ENTRIES];
   logic [1:0]   class_code [ENTRIES];
   logic         ro [ENTRIES];
   logic [3:0]   dwords [ENTRIES];
   logic [3:0]   beats [ENTRIES];
-  logic [5:0]   credits [ENTRIES];
-  logic [7:0]   first [ENTRIES];
   logic [7:0]   second [ENTRIES];
   logic [7:0]   third [ENTRIES];
   logic [P-1:0] older [ENTRIES];
+
+  logic [ENTRIES-1:0] requested;
+  logic [ENTRIES-1:0] done;
+  logic [6:0]         done_hdr [ENTRIES];
 
   logic [ENTRIES-1:0] load_here;
   logic [ENTRIES-1:0] record_here;
   logic [ENTRIES-1:0] second_here;
   logic [ENTRIES-1:0] third_here;
+  logic [ENTRIES-1:0] third_wait;
   logic [ENTRIES-1:0] unsent;
   logic [ENTRIES-1:0] unrequested;
+  logic [ENTRIES-1:0] not_open;
+  logic [ENTRIES-1:0] entry_free;
   logic [ENTRIES-1:0] request_candidate;
   logic [ENTRIES-1:0] request_now;
   logic [ENTRIES-1:0] granted_now;
@@ -106,11 +128,10 @@ module ingress_entries #(
   end
 
   // fields from the release record
-  // The beats and credits are registered and reach the entry a cycle after the
+  // The beats and credits are registered and reach the stage a cycle after the
   // load, because the select of one record in 128 and the spread to every entry
-  // do not fit one cycle together. Nothing reads them before the entry is held,
-  // two cycles later at the earliest. The first cell is written at once for the
-  // read-ahead.
+  // do not fit one cycle together. The request reads them three cycles after the
+  // load at the earliest. The first cell is written at once for the read-ahead.
   assign record = records[load_hdr];
 
   always_ff @(posedge clk) begin
@@ -122,7 +143,8 @@ module ingress_entries #(
   // Each lookup of the 256-entry next-cell table takes two cycles: the low four
   // bits pick a cell in each group of sixteen, the high four bits pick the group.
   // The second cell is written two cycles after the load and the third four
-  // cycles after it, both ahead of the entry's first offer.
+  // cycles after it. A stage does not request while its third cell is one cycle
+  // away, so both are in place when the stage is copied into the entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       lookup_valid <= 1'b0;
@@ -155,6 +177,13 @@ module ingress_entries #(
     .next_cell  (third_cell)
   );
 
+  // Each entry holds two TLPs. The stage takes the next TLP of its tag while the
+  // entry still waits for an offer or streams, looks up its record and cells and
+  // reads its first beat, and requests in the cycle of the entry's last beat. The
+  // stage is copied into the entry in the cycle after the request. A released TLP
+  // waits in the done slot for the release walker. While the slot is taken, a
+  // finished or discarded TLP stays in the entry and the stage does not request,
+  // so an offer is never refused for want of the slot.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     localparam int GROUP = e / P;
     localparam int BASE = GROUP * P;
@@ -163,97 +192,177 @@ module ingress_entries #(
 
     logic             passes_all;
     logic             requested_first;
+    logic             other_free;
     logic [P-1:0]     pass;
+    logic             release_send;
+    logic             release_held;
+    logic             release_stage;
 
     assign load_here[e] = load_valid & (load_entry == ENTRY_BITS'(e));
     assign record_here[e] = lookup_valid & (lookup_entry == ENTRY_BITS'(e));
     assign second_here[e] = second_valid & (second_entry == ENTRY_BITS'(e));
     assign third_here[e] = third_valid & (third_entry == ENTRY_BITS'(e));
-    assign unsent[e] = (state[e] == LOAD) | (state[e] == READ) | (state[e] == HELD) | (state[e] == OPEN);
-    assign unrequested[e] = (state[e] == LOAD) | (state[e] == READ) | (state[e] == HELD);
+    assign third_wait[e] = third_lookup_valid & (third_lookup_entry == ENTRY_BITS'(e));
+    assign unsent[e] = (state[e] == OPEN) & ~requested[e];
+    assign unrequested[e] = (stage_state[e] == LOAD) | (stage_state[e] == READ) | (stage_state[e] == HELD);
+    assign not_open[e] = state[e] != OPEN;
+    assign entry_free[e] = (state[e] == IDLE) | ((state[e] == SEND) & send_done[e] & ~done[e]);
     assign granted_now[e] = (ahead_go[0] & candidate0[e]) | (ahead_go[1] & candidate1[e]);
+
+    // releases, at most one per cycle by construction
+    assign release_send = (state[e] == SEND) & send_done[e] & ~done[e];
+    assign release_held = (state[e] == RELEASE) & ~done[e];
+    assign release_stage = (stage_state[e] == DROP) & (state[e] == IDLE) & ~done[e];
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        state[e] <= EMPTY;
+        stage_state[e] <= EMPTY;
       end else begin
-        case (state[e])
+        case (stage_state[e])
           EMPTY: begin
             if (load_here[e]) begin
-              state[e] <= LOAD;
+              stage_state[e] <= LOAD;
             end
           end
           LOAD: begin
             if (!ready[NEIGHBOUR]) begin
-              state[e] <= DONE;
+              stage_state[e] <= DROP;
             end else if (granted_now[e]) begin
-              state[e] <= READ;
+              stage_state[e] <= READ;
             end
           end
           READ: begin
             if (!ready[NEIGHBOUR]) begin
-              state[e] <= DONE;
+              stage_state[e] <= DROP;
+            end else if (request_now[e]) begin
+              stage_state[e] <= EMPTY;
             end else begin
-              state[e] <= HELD;
+              stage_state[e] <= HELD;
             end
           end
           HELD: begin
             if (!ready[NEIGHBOUR]) begin
-              state[e] <= DONE;
+              stage_state[e] <= DROP;
             end else if (request_now[e]) begin
-              state[e] <= OPEN;
+              stage_state[e] <= EMPTY;
             end
           end
-          OPEN: begin
-            if (!ready[NEIGHBOUR]) begin
-              state[e] <= DONE;
-            end else if (accept_now[e]) begin
-              state[e] <= SEND;
-            end
-          end
-          SEND: begin
-            if (send_done[e]) begin
-              state[e] <= DONE;
-            end
-          end
-          DONE: begin
-            if (entry_clear[e]) begin
-              state[e] <= EMPTY;
+          DROP: begin
+            if (release_stage) begin
+              stage_state[e] <= EMPTY;
             end
           end
           default: begin
-            state[e] <= EMPTY;
+            stage_state[e] <= EMPTY;
           end
         endcase
       end
     end
 
     always_ff @(posedge clk) begin
-      if (load_here[e]) begin
-        hdr[e] <= load_hdr;
-        class_code[e] <= load_class;
-        ro[e] <= load_ro;
-        dwords[e] <= load_dwords;
-        first[e] <= record[7:0];
-      end
-      if (record_here[e]) begin
-        beats[e] <= load_beats;
-        credits[e] <= load_credits;
-      end
-      if (second_here[e]) begin
-        second[e] <= second_cell;
-      end
-      if (third_here[e]) begin
-        third[e] <= third_cell;
+      if (rst) begin
+        state[e] <= IDLE;
+      end else begin
+        case (state[e])
+          IDLE: begin
+            if (request_now[e]) begin
+              state[e] <= OPEN;
+            end
+          end
+          OPEN: begin
+            if (!ready[NEIGHBOUR]) begin
+              state[e] <= RELEASE;
+            end else if (accept_now[e]) begin
+              state[e] <= SEND;
+            end
+          end
+          SEND: begin
+            if (request_now[e]) begin
+              state[e] <= OPEN;
+            end else if (send_done[e]) begin
+              state[e] <= done[e] ? RELEASE : IDLE;
+            end
+          end
+          RELEASE: begin
+            if (!done[e]) begin
+              state[e] <= IDLE;
+            end
+          end
+        endcase
       end
     end
 
-    // a new entry is younger than every occupied entry of its group
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        requested[e] <= 1'b0;
+        done[e] <= 1'b0;
+      end else begin
+        requested[e] <= request_now[e];
+        if (release_send || release_held || release_stage) begin
+          done[e] <= 1'b1;
+        end else if (entry_clear[e]) begin
+          done[e] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (release_send || release_held || release_stage) begin
+        done_hdr[e] <= release_stage ? stage_hdr[e] : hdr[e];
+      end
+    end
+
+    // stage fields
+    always_ff @(posedge clk) begin
+      if (load_here[e]) begin
+        stage_hdr[e] <= load_hdr;
+        stage_class[e] <= load_class;
+        stage_ro[e] <= load_ro;
+        stage_dwords[e] <= load_dwords;
+        first[e] <= record[7:0];
+      end
+      if (record_here[e]) begin
+        stage_beats[e] <= load_beats;
+        credits[e] <= load_credits;
+      end
+      if (second_here[e]) begin
+        stage_second[e] <= second_cell;
+      end
+      if (third_here[e]) begin
+        stage_third[e] <= third_cell;
+      end
+    end
+
+    // entry fields, copied in the cycle after the request
+    always_ff @(posedge clk) begin
+      if (requested[e]) begin
+        hdr[e] <= stage_hdr[e];
+        class_code[e] <= stage_class[e];
+        ro[e] <= stage_ro[e];
+        dwords[e] <= stage_dwords[e];
+        beats[e] <= stage_beats[e];
+        second[e] <= stage_second[e];
+        third[e] <= stage_third[e];
+      end
+    end
+
+    // a new stage is younger than every occupied stage of its group
     always_ff @(posedge clk) begin
       for (int i = 0; i < P; i++) begin
         if (load_here[e]) begin
-          older[e][i] <= (i != SLOT) && (state[BASE+i] != EMPTY);
+          loaded_before[e][i] <= (i != SLOT) && (stage_state[BASE+i] != EMPTY);
         end else if (load_here[BASE+i]) begin
+          loaded_before[e][i] <= 1'b0;
+        end
+      end
+    end
+
+    // a new request is younger than every open entry of its group
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < P; i++) begin
+        if (requested[e]) begin
+          older[e][i] <= (i != SLOT) && (state[BASE+i] == OPEN);
+        end else if (requested[BASE+i]) begin
           older[e][i] <= 1'b0;
         end
       end
@@ -273,30 +382,39 @@ module ingress_entries #(
     always_comb begin
       passes_all = 1'b1;
       requested_first = 1'b1;
+      other_free = 1'b0;
       for (int i = 0; i < P; i++) begin
         if (older[e][i] && unsent[BASE+i] && !pass[i]) begin
           passes_all = 1'b0;
         end
-        if (older[e][i] && unrequested[BASE+i]) begin
+        if (loaded_before[e][i] && unrequested[BASE+i]) begin
           requested_first = 1'b0;
+        end
+        if (i != SLOT && not_open[BASE+i]) begin
+          other_free = 1'b1;
         end
       end
     end
 
-    // requests leave in age order within the group
-    assign request_candidate[e] = (state[e] == HELD) & requested_first & ready[NEIGHBOUR];
+    // requests leave in load order within the group, and a non-posted request
+    // leaves another tag of the group free
+    assign request_candidate[e] = ((stage_state[e] == READ) | (stage_state[e] == HELD)) & ~third_wait[e]
+                                & requested_first & entry_free[e] & ((stage_class[e] != 2'd1) | other_free)
+                                & ready[NEIGHBOUR];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         acceptable[e] <= 1'b0;
       end else begin
-        acceptable[e] <= (state[e] == OPEN) & passes_all & ready[NEIGHBOUR] & ~accept_now[e];
+        acceptable[e] <= (state[e] == OPEN) & ~requested[e] & passes_all & ready[NEIGHBOUR] & ~accept_now[e];
       end
     end
 
-    assign entry_empty[e] = state[e] == EMPTY;
-    assign entry_done[e] = state[e] == DONE;
-    assign entry_hdr[7*e +: 7] = hdr[e];
+    // A stage is not loaded behind a non-posted TLP that waits for its offer,
+    // because posted TLPs and completions must be able to pass it.
+    assign entry_empty[e] = (stage_state[e] == EMPTY) & ~requested[e] & ~((state[e] == OPEN) & (class_code[e] == 2'd1));
+    assign entry_done[e] = done[e];
+    assign entry_hdr[7*e +: 7] = done_hdr[e];
     assign entry_second[8*e +: 8] = second[e];
     assign entry_third[8*e +: 8] = third[e];
     assign entry_beats[4*e +: 4] = beats[e];
@@ -306,10 +424,12 @@ module ingress_entries #(
 
   // read-ahead candidates, one per bank
   // A bank granted in the last cycle sits out one cycle, because its registered
-  // candidate was chosen before that grant.
+  // candidate was chosen before that grant. A stage reads only once its entry is
+  // past the offer, since the first beat register is shared and the sender takes
+  // the entry's beat in the cycle after the accept.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_eligible
-    assign eligible0[e] = (state[e] == LOAD) & ~first[e][7];
-    assign eligible1[e] = (state[e] == LOAD) & first[e][7];
+    assign eligible0[e] = (stage_state[e] == LOAD) & not_open[e] & ~first[e][7];
+    assign eligible1[e] = (stage_state[e] == LOAD) & not_open[e] & first[e][7];
   end
 
   round_robin #(
@@ -422,10 +542,10 @@ module ingress_entries #(
         request_word[0] = 1'b1;
         request_word[3:1] = ((e / P) / 2 < int'(own_slice)) ? 3'((e / P) / 2) : 3'((e / P) / 2 + 1);
         request_word[4] = 1'((e / P) % 2);
-        request_word[6:5] = class_code[e];
-        request_word[7] = ro[e];
+        request_word[6:5] = stage_class[e];
+        request_word[7] = stage_ro[e];
         request_word[9:8] = 2'(e % P);
-        request_word[13:10] = beats[e];
+        request_word[13:10] = stage_beats[e];
         request_word[19:14] = credits[e];
       end
     end
