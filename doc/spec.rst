@@ -83,9 +83,11 @@ Request, offer and transfer
 
 For each destination and VC the ingress holds ``PENDING_ENTRIES`` entries.
 An entry holds a requested TLP together with its first beat, read ahead
-from the buffer, so that an offer is answered without an SRAM access. The
-egress keeps a mirror entry for each of them. Every cycle the egress checks
-the link partner's credits and may drive one offer. The offer reserves the
+from the buffer, so that an offer is answered without an SRAM access. Each
+entry also has a stage, which takes the next TLP of its tag while the entry
+waits for its offer or streams. The egress keeps a mirror entry for each
+entry. Every cycle the egress checks the link partner's credits and may
+drive one offer. The offer reserves the
 TLP's header and data credits in the same cycle, so the check in the next
 cycle already counts them. The ingress accepts by sending the first beat at
 a fixed latency, or lets the offer lapse when its output is busy or when an
@@ -187,9 +189,12 @@ registered candidate stage of the egress costs one cycle, so from one
 ingress and VC that now needs TLPs of 6 beats, payloads over 304 bytes.
 Traffic from several ingresses or both VCs fills the gaps, and the workload
 run measures the transmit rate. One-beat TLPs reach full rate only when
-they come from more than one ingress or VC. The queue manager must drive
-the next request of a freed entry in the cycle after its last beat for the
-table to hold.
+they come from more than one ingress or VC. The table holds because the
+stage of an entry has loaded the next TLP, read its first beat and made its
+request by the cycle of the last beat, so the request is driven in the cycle
+after it. A tag whose entry holds a non-posted TLP waiting for its offer
+takes its next TLP only after that offer, so it is requested again a few
+cycles after the last beat.
 
 The workload run of the testbench prints ``FIGURE rx_beats_per_cycle``,
 ``FIGURE tx_beats_per_cycle`` and ``FIGURE grant_to_beat_cycles``.

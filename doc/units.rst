@@ -267,6 +267,83 @@ a TLP cut by a ``link_clk`` reset, whose credits are not freed because flow
 control starts again. Every push is taken in the cycle it is made; the free
 lists hold every number, so they cannot overflow.
 
+Ingress entries
+---------------
+
+An entry of ``ingress_entries`` holds up to two TLPs of its tag. Its stage
+takes a TLP from the loader of ``tlp_queues``, looks up the TLP's release
+record and second and third cells, reads its first beat ahead and drives its
+request. The entry itself holds the requested TLP until its last beat has
+been sent. The stage is filled while the entry waits for its offer or
+streams, so the next request of a tag is made in the cycle of the last beat
+and is on ``xbar_req_out`` in the cycle after it.
+
+.. list-table:: Stage states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - ``EMPTY``
+     - free
+   * - ``LOAD``
+     - loaded, waiting for the read of its first beat
+   * - ``READ``
+     - first beat being captured, may request
+   * - ``HELD``
+     - first beat held, may request
+   * - ``DROP``
+     - discarded while its neighbour was absent, waiting for the done slot
+
+.. list-table:: Entry states
+   :header-rows: 1
+
+   * - State
+     - Meaning
+   * - ``IDLE``
+     - free
+   * - ``OPEN``
+     - requested, waiting for an offer; the stage's fields are copied in
+       its first cycle
+   * - ``SEND``
+     - accepted, streaming
+   * - ``RELEASE``
+     - sent or discarded, waiting for the done slot
+
+A stage requests when every older stage of its group has requested, its
+entry is idle or sends its last beat in that cycle, and its third cell is in
+place by the copy. A non-posted stage also needs another entry of its group
+that is not waiting for an offer. A stage and its entry share one
+first-beat register, and the sender takes the entry's beat in the cycle
+after the accept, so a stage reads its first beat only while the entry is
+not waiting for an offer.
+
+A sent or discarded TLP moves to the entry's done slot, where the release
+walker finds it. A TLP that ends while the slot is taken stays in
+``RELEASE``, and the stage does not request until it has moved. An offer is
+therefore never let lapse for want of the slot.
+
+.. list-table:: Signals between the queues, the entries and the release walker
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``entry_empty[e]``
+     - out
+     - the stage of entry ``e`` can take a TLP; 0 while the entry holds a
+       non-posted TLP that waits for its offer, and in the cycle after a
+       request
+   * - ``load_valid``, ``load_entry``, ``load_hdr``, ``load_class``,
+       ``load_ro``, ``load_dwords``
+     - in
+     - one TLP for a stage
+   * - ``entry_done[e]``, ``entry_hdr[7e+6:7e]``
+     - out
+     - the done slot of entry ``e`` holds a header number to release
+   * - ``entry_clear[e]``
+     - in
+     - the release walker has taken it
+
 Egress
 ------
 
