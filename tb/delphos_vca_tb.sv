@@ -1369,7 +1369,26 @@ module delphos_vca_tb;
     quiesce_egress(6000);
     credit_avail_check();
     case_cut_credit();
+    case_staged_drop();
     finish_test();
+  endtask
+
+  // A neighbour leaves while its entries wait for offers and their stages are
+  // loaded, so each stage is discarded behind its entry and must still free its
+  // credits.
+  task automatic case_staged_drop();
+    for (int k = 0; k < 4; k++) begin
+      nb_offer_on[k] = 1'b0;
+      for (int n = 0; n < 2 * PENDING_ENTRIES + 2; n++)
+        link.push_tlp(make_rx_exact(slice_of(k), k % 2, CLASS_P, SIZE_SMALL));
+      cycles(300);
+      nb_ready_cmd[k] = 1'b0;
+      cycles(READY_OUT_LOW_CYCLES + 4);
+      nb_ready_cmd[k] = 1'b1;
+      cycles(40);
+      nb_offer_on[k] = 1'b1;
+      wait_credits_back($sformatf("staged drop towards neighbour %0d", k), 3000);
+    end
   endtask
 
   task automatic macro_fault(string target, logic [63:0] mask, int size, bit header_double, output int id);
