@@ -17,6 +17,7 @@ module ingress_entries #(
   input  logic [3:0]              load_dwords,
   input  logic [128*18-1:0]       release_fields,
   input  logic [256*8-1:0]        next_cells,
+  output logic [ENTRIES-1:0]    entry_waiting,
   output logic [ENTRIES-1:0]    entry_empty,
 
   output logic [1:0]            ahead_valid,
@@ -413,6 +414,7 @@ module ingress_entries #(
     // A stage is not loaded behind a non-posted TLP that waits for its offer,
     // because posted TLPs and completions must be able to pass it.
     assign entry_empty[e] = (stage_state[e] == EMPTY) & ~requested[e] & ~((state[e] == OPEN) & (class_code[e] == 2'd1));
+    assign entry_waiting[e] = ~not_open[e];
     assign entry_done[e] = done[e];
     assign entry_hdr[7*e +: 7] = done_hdr[e];
     assign entry_second[8*e +: 8] = second[e];

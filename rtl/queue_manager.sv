@@ -178,6 +178,7 @@ module queue_manager #(
   );
 
   // queues and loader
+  logic [ENTRIES-1:0]    entry_waiting;
   logic [ENTRIES-1:0]    entry_empty;
   logic                  load_valid;
   logic [ENTRY_BITS-1:0] load_entry;
@@ -201,6 +202,7 @@ module queue_manager #(
     .enqueue_queue  (enqueue_queue),
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
+    .entry_waiting  (entry_waiting),
     .entry_empty    (entry_empty),
     .load_valid     (load_valid),
     .load_entry     (load_entry),
@@ -247,6 +249,7 @@ module queue_manager #(
     .load_dwords     (load_dwords),
     .release_fields  (release_fields),
     .next_cells      (next_cells),
+    .entry_waiting   (entry_waiting),
     .entry_empty     (entry_empty),
     .ahead_valid     (ahead_valid),
     .ahead_row0      (ahead_row0),

@@ -14,6 +14,7 @@ module tlp_queues #(
   input  logic                  enqueue_ro,
   input  logic [3:0]            enqueue_dwords,
 
+  input  logic [ENTRIES-1:0]    entry_waiting,
   input  logic [ENTRIES-1:0]    entry_empty,
   output logic                  load_valid,
   output logic [ENTRY_BITS-1:0] load_entry,
@@ -194,10 +195,18 @@ module tlp_queues #(
       end
     end
 
+    // A free stage whose entry still waits for an offer is taken last, because
+    // its TLP cannot request before that offer.
     always_comb begin
       pick_slot[g] = '0;
       for (int i = P - 1; i >= 0; i--) begin
         if (empty[i]) begin
+          pick_slot[g] = '0;
+          pick_slot[g][i] = 1'b1;
+        end
+      end
+      for (int i = P - 1; i >= 0; i--) begin
+        if (empty[i] && !entry_waiting[g*P+i]) begin
           pick_slot[g] = '0;
           pick_slot[g][i] = 1'b1;
         end
