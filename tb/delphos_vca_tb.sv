@@ -1389,6 +1389,33 @@ module delphos_vca_tb;
       nb_offer_on[k] = 1'b1;
       wait_credits_back($sformatf("staged drop towards neighbour %0d", k), 3000);
     end
+
+    // The read staged behind tag 0 waits while tag 1 is unoffered, and tag 0 is
+    // sent, so the neighbour leaves with an idle entry and a loaded stage.
+    for (int g = 0; g < 8; g++) begin
+      int k;
+      int v;
+      k = g / 2;
+      v = g % 2;
+      nb_offer_on[k] = 1'b0;
+      link.push_tlp(make_rx_exact(slice_of(k), v, CLASS_P, SIZE_SMALL));
+      link.push_tlp(make_rx_exact(slice_of(k), v, CLASS_P, SIZE_SMALL));
+      link.push_tlp(make_rx_exact(slice_of(k), v, CLASS_NP, SIZE_SMALL));
+      cycles(200);
+      nb_offer_mode[k] = MODE_DIRECT;
+      nb_direct_vc[k] = v;
+      nb_direct_tag[k] = 0;
+      nb_direct_go[k] = 1'b1;
+      cycles(60);
+      nb_direct_go[k] = 1'b0;
+      nb_offer_mode[k] = MODE_OLDEST;
+      nb_ready_cmd[k] = 1'b0;
+      cycles(READY_OUT_LOW_CYCLES + 4);
+      nb_ready_cmd[k] = 1'b1;
+      cycles(40);
+      nb_offer_on[k] = 1'b1;
+      wait_credits_back($sformatf("staged read dropped towards neighbour %0d vc %0d", k, v), 3000);
+    end
   endtask
 
   task automatic macro_fault(string target, logic [63:0] mask, int size, bit header_double, output int id);
