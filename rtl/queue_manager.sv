@@ -178,6 +178,7 @@ module queue_manager #(
   );
 
   // queues and loader
+  logic [ENTRIES-1:0]    entry_waiting;
   logic [ENTRIES-1:0]    entry_empty;
   logic [ENTRIES*2-1:0]  entry_class;
   logic                  load_valid;
@@ -202,6 +203,7 @@ module queue_manager #(
     .enqueue_queue  (enqueue_queue),
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
+    .entry_waiting  (entry_waiting),
     .entry_empty    (entry_empty),
     .entry_class    (entry_class),
     .load_valid     (load_valid),
@@ -248,6 +250,7 @@ module queue_manager #(
     .load_dwords     (load_dwords),
     .release_fields  (release_fields),
     .next_cells      (next_cells),
+    .entry_waiting   (entry_waiting),
     .entry_empty     (entry_empty),
     .ahead_valid     (ahead_valid),
     .ahead_row0      (ahead_row0),
