@@ -178,7 +178,9 @@ module queue_manager #(
   );
 
   // queues and loader
+  logic [ENTRIES-1:0]    entry_waiting;
   logic [ENTRIES-1:0]    entry_empty;
+  logic [ENTRIES*2-1:0]  entry_class;
   logic                  load_valid;
   logic [ENTRY_BITS-1:0] load_entry;
   logic [6:0]            load_hdr;
@@ -201,7 +203,9 @@ module queue_manager #(
     .enqueue_queue  (enqueue_queue),
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
+    .entry_waiting  (entry_waiting),
     .entry_empty    (entry_empty),
+    .entry_class    (entry_class),
     .load_valid     (load_valid),
     .load_entry     (load_entry),
     .load_hdr       (load_hdr),
@@ -225,7 +229,6 @@ module queue_manager #(
   logic [ENTRIES*8-1:0]     entry_second;
   logic [ENTRIES*8-1:0]     entry_third;
   logic [ENTRIES*4-1:0]     entry_beats;
-  logic [ENTRIES*2-1:0]     entry_class;
   logic [ENTRIES*4-1:0]     entry_dwords;
   logic [ENTRIES-1:0]       entry_done;
   logic [ENTRIES*7-1:0]     entry_hdr;
@@ -247,6 +250,7 @@ module queue_manager #(
     .load_dwords     (load_dwords),
     .release_fields  (release_fields),
     .next_cells      (next_cells),
+    .entry_waiting   (entry_waiting),
     .entry_empty     (entry_empty),
     .ahead_valid     (ahead_valid),
     .ahead_row0      (ahead_row0),
