@@ -55,6 +55,8 @@ module neighbour_model #(
     int     vc;
     int     tag;
     int     beats;
+    bit     known;
+    bit     lapsed;
   } inflight_t;
 
   inflight_t inflight [$];
@@ -324,6 +326,18 @@ module neighbour_model #(
     return 1'b0;
   endfunction
 
+  // An older entry whose offer is still open stops holding back a younger one once its first beat, if
+  // accepted, is on xbar_out_beat by the younger offer's decision cycle. The ingress counts an accepted
+  // entry as unsent until then.
+  function automatic bit offer_covers(longint t, int vc, int tag);
+    bit covers;
+    covers = 1'b0;
+    foreach (inflight[n])
+      if (inflight[n].vc == vc && inflight[n].tag == tag)
+        covers = !inflight[n].lapsed && inflight[n].cycle + FIRST_BEAT_CYCLE <= t + 1;
+    return covers;
+  endfunction
+
   // with no wait set, an entry can be offered from the second cycle after its request
   function automatic bit offer_due(longint t, int v, int tg);
     if (nb_offer_wait_max[K] == 0)
@@ -363,7 +377,7 @@ module neighbour_model #(
         can = 1'b1;
         for (int o = 0; o < PENDING_ENTRIES; o++)
           if (o != tg && ig_state[K][v][o] == ENTRY_PENDING && ig_req_order[K][v][o] < ig_req_order[K][v][tg] &&
-              !may_pass(ig_cls[K][v][tg], ig_cls[K][v][o], ig_ro[K][v][tg][0]))
+              !may_pass(ig_cls[K][v][tg], ig_cls[K][v][o], ig_ro[K][v][tg][0]) && !offer_covers(t, v, o))
             can = 1'b0;
         if (can && (best < 0 || ig_req_order[K][v][tg] < best_order)) begin
           best = 4 * v + tg;
@@ -399,21 +413,23 @@ module neighbour_model #(
     return -1;
   endfunction
 
-  // The outcome of an offer is known in the cycle after its compare cycle. Only a lapse
-  // of the latest offer frees the output, because a later offer already holds it.
+  // The outcome of an offer is known in its compare cycle, and the entry can be offered again from the
+  // cycle after. Only a lapse of the latest offer frees the output, because a later offer already holds it.
   function automatic logic [3:0] make_offer(longint t);
     int pick;
     int beats;
     foreach (inflight[n])
-      if (inflight[n].cycle + FIRST_BEAT_CYCLE + 1 <= t) begin
+      if (!inflight[n].known && inflight[n].cycle + COMPARE_CYCLE <= t) begin
+        inflight[n].known = 1'b1;
         if (!(ig_state[K][inflight[n].vc][inflight[n].tag] == ENTRY_SENT &&
               ig_accept_cycle[K][inflight[n].vc][inflight[n].tag] == inflight[n].cycle)) begin
+          inflight[n].lapsed = 1'b1;
           nb_lapses_seen[K]++;
           if (inflight[n].cycle == latest_offer && inflight[n].cycle + REOFFER_CYCLE < next_offer_ok)
             next_offer_ok = inflight[n].cycle + REOFFER_CYCLE;
         end
       end
-    while (inflight.size() > 0 && inflight[0].cycle + FIRST_BEAT_CYCLE + 1 <= t)
+    while (inflight.size() > 0 && inflight[0].cycle + REOFFER_CYCLE <= t)
       void'(inflight.pop_front());
     if (nb_offer_mode[K] == MODE_DIRECT) begin
       int v;
@@ -423,7 +439,7 @@ module neighbour_model #(
       if (!nb_direct_go[K] || !dut_ready || t < next_offer_ok || ig_state[K][v][tg] != ENTRY_PENDING)
         return 4'b0000;
       nb_direct_go[K] = 1'b0;
-      inflight.push_back('{cycle: t, vc: v, tag: tg, beats: ig_beats[K][v][tg]});
+      inflight.push_back('{cycle: t, vc: v, tag: tg, beats: ig_beats[K][v][tg], known: 1'b0, lapsed: 1'b0});
       latest_offer = t;
       next_offer_ok = t + ig_beats[K][v][tg];
       nb_offers_made[K]++;
@@ -441,7 +457,7 @@ module neighbour_model #(
     if (pick < 0 || t < next_offer_ok || (nb_offer_pct[K] < 100 && $urandom_range(0, 99) >= nb_offer_pct[K]))
       return 4'b0000;
     beats = ig_beats[K][pick / 4][pick % 4];
-    inflight.push_back('{cycle: t, vc: pick / 4, tag: pick % 4, beats: beats});
+    inflight.push_back('{cycle: t, vc: pick / 4, tag: pick % 4, beats: beats, known: 1'b0, lapsed: 1'b0});
     latest_offer = t;
     next_offer_ok = t + beats;
     offer_vc_turn = 1 - pick / 4;
