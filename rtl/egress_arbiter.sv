@@ -349,8 +349,7 @@ module egress_arbiter #(
   end
 
   // the candidates were chosen a cycle ago, so the offer now on the port
-  // takes its own queue out and leaves its pool only to a candidate with room
-  logic [3:0][1:0] granted;
+  // leaves its pool only to a candidate with room
   logic [1:0][2:0] granted_pool;
   logic [3:0][1:0] current;
 
@@ -359,7 +358,7 @@ module egress_arbiter #(
       for (int v = 0; v < 2; v++) begin
         logic same_pool;
         same_pool = (granted_pool[v] & (3'd1 << candidate_class[k][v])) != 3'd0;
-        current[k][v] = candidate[k][v] && !granted[k][v] && (candidate_room[k][v] || !same_pool);
+        current[k][v] = candidate[k][v] && (candidate_room[k][v] || !same_pool);
       end
     end
   end
@@ -468,7 +467,6 @@ module egress_arbiter #(
       xbar_gnt_out2 <= '0;
       xbar_gnt_out3 <= '0;
       stage_valid <= '0;
-      granted <= '0;
       granted_pool <= '0;
       last_vc <= '0;
       last_neighbour <= '0;
@@ -478,7 +476,6 @@ module egress_arbiter #(
       xbar_gnt_out2 <= offer[2];
       xbar_gnt_out3 <= offer[3];
       stage_valid <= {stage_valid[3:0], offer_valid};
-      granted <= grant;
       for (int v = 0; v < 2; v++) begin
         granted_pool[v] <= (grant[0][v] || grant[1][v] || grant[2][v] || grant[3][v]) ? (3'd1 << winner_class[v]) : 3'd0;
       end

@@ -121,20 +121,36 @@ module mirror_queue #(
     end
   end
 
+  // presented candidate, see the selection below
+  logic [E-1:0] offered;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      offered[e] = candidate && (candidate_tag == 2'(e));
+    end
+  end
+
   // eligibility and the oldest eligible entry, with the request of this
-  // cycle as the youngest contender
+  // cycle as the youngest contender, once as the queue stands and once as it
+  // stands if the candidate presented now is granted
   logic [E-1:0] resolving;
   logic [E-1:0] blocked;
+  logic [E-1:0] blocked_granted;
   logic [E-1:0] held;
   logic [E-1:0] credit;
   logic [E-1:0] room;
   logic [E-1:0] eligible;
+  logic [E-1:0] eligible_granted;
   logic [E-1:0] pick;
+  logic [E-1:0] pick_granted;
   logic         incoming_blocked;
+  logic         incoming_blocked_granted;
   logic         incoming_held;
   logic         incoming_credit;
   logic         incoming_eligible;
+  logic         incoming_eligible_granted;
   logic         incoming_pick;
+  logic         incoming_pick_granted;
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -164,6 +180,7 @@ module mirror_queue #(
 
       // an entry resolving now blocks only if it lapses, see held
       blocked[e] = 1'b0;
+      blocked_granted[e] = 1'b0;
       held[e] = 1'b0;
       for (int j = 0; j < E; j++) begin
         logic conflict;
@@ -174,13 +191,16 @@ module mirror_queue #(
             held[e] = 1'b1;
           end else if (!inflight[j]) begin
             blocked[e] = 1'b1;
+            blocked_granted[e] |= !offered[j];
           end
         end
       end
       eligible[e] = valid[e] && !inflight[e] && !alloc_hit[e] && !blocked[e] && credit[e];
+      eligible_granted[e] = valid[e] && !inflight[e] && !offered[e] && !alloc_hit[e] && !blocked_granted[e] && credit[e];
     end
 
     incoming_blocked = 1'b0;
+    incoming_blocked_granted = 1'b0;
     incoming_held = 1'b0;
     for (int j = 0; j < E; j++) begin
       logic conflict;
@@ -191,6 +211,7 @@ module mirror_queue #(
           incoming_held = 1'b1;
         end else if (!inflight[j]) begin
           incoming_blocked = 1'b1;
+          incoming_blocked_granted |= !offered[j];
         end
       end
     end
@@ -199,68 +220,137 @@ module mirror_queue #(
                     || (alloc_class == 2'd1 && plenty[1])
                     || (alloc_class == 2'd2 && plenty[2]));
     incoming_eligible = (alloc_hit != '0) && !incoming_blocked && incoming_credit;
+    incoming_eligible_granted = (alloc_hit != '0) && !incoming_blocked_granted && incoming_credit;
 
     for (int e = 0; e < E; e++) begin
       pick[e] = eligible[e];
+      pick_granted[e] = eligible_granted[e];
       for (int j = 0; j < E; j++) begin
         if (j != e && eligible[j] && older[j][e]) begin
           pick[e] = 1'b0;
         end
+        if (j != e && eligible_granted[j] && older[j][e]) begin
+          pick_granted[e] = 1'b0;
+        end
       end
     end
     incoming_pick = incoming_eligible && (eligible == '0);
+    incoming_pick_granted = incoming_eligible_granted && (eligible_granted == '0);
   end
 
-  // candidate for the pick in the next cycle
-  // The pick assumes that the offer resolving now is accepted, because
-  // resolve_accept arrives late. On a lapse it withdraws the candidate, one
-  // gate ahead of its register, whenever an eligible entry or the request must
-  // stay behind the lapsing entry. The test leaves out the pick to stay as
-  // shallow as candidate_next. The lapsed entry is eligible again in the next
-  // cycle.
-  logic       candidate_next;
-  logic       candidate_held;
-  logic [1:0] tag_next;
-  logic [1:0] class_next;
-  logic [5:0] need_next;
-  logic [3:0] beats_next;
-  logic [3:0] spacing_next;
-  logic       room_next;
+  // three candidates for the next cycle
+  // The grant of the candidate presented now and the accept of the offer
+  // resolving now both arrive late, so each case is registered on its own and
+  // the two outcomes, registered, choose among them in the next cycle. Both
+  // picks assume an accept. On a lapse a pick that leaves an eligible entry or
+  // the request behind the lapsing entry gives way to the lapsing entry, which
+  // is then offered again at once if nothing older holds it.
+  typedef struct packed {
+    logic [1:0] tag;
+    logic [1:0] class_code;
+    logic [5:0] need;
+    logic [3:0] beats;
+    logic [3:0] spacing;
+    logic       room;
+  } choice_t;
+
+  choice_t    first_next;
+  choice_t    granted_next;
+  choice_t    lapsed_next;
+  logic       first_valid_next;
+  logic       granted_valid_next;
+  logic       first_held_next;
+  logic       granted_held_next;
+  logic       lapsed_ok;
+  logic       lapsed_granted_ok;
 
   always_comb begin
-    candidate_next = !clear && ((eligible != '0) || incoming_eligible);
-    candidate_held = (incoming_eligible && incoming_held) || ((eligible & held) != '0);
-    tag_next = incoming_pick ? alloc_tag : 2'd0;
-    class_next = incoming_pick ? alloc_class : 2'd0;
-    need_next = incoming_pick ? alloc_need : 6'd0;
-    beats_next = incoming_pick ? alloc_beats_min : 4'd0;
-    spacing_next = incoming_pick ? alloc_spacing : 4'd0;
-    room_next = incoming_pick;
-    for (int e = 0; e < E; e++) begin
-      tag_next |= pick[e] ? 2'(e) : 2'd0;
-      class_next |= pick[e] ? class_code[e] : 2'd0;
-      need_next |= pick[e] ? need[e] : 6'd0;
-      beats_next |= pick[e] ? beats[e] : 4'd0;
-      spacing_next |= pick[e] ? spacing[e] : 4'd0;
-      room_next |= pick[e] && room[e];
+    first_valid_next = !clear && ((eligible != '0) || incoming_eligible);
+    granted_valid_next = !clear && ((eligible_granted != '0) || incoming_eligible_granted);
+    first_held_next = (incoming_eligible && incoming_held) || ((eligible & held) != '0);
+    granted_held_next = (incoming_eligible_granted && incoming_held) || ((eligible_granted & held) != '0);
+
+    first_next = '0;
+    granted_next = '0;
+    if (incoming_pick) begin
+      first_next = {alloc_tag, alloc_class, alloc_need, alloc_beats_min, alloc_spacing, 1'b1};
     end
+    if (incoming_pick_granted) begin
+      granted_next = {alloc_tag, alloc_class, alloc_need, alloc_beats_min, alloc_spacing, 1'b1};
+    end
+    lapsed_next = '0;
+    lapsed_ok = 1'b0;
+    lapsed_granted_ok = 1'b0;
+    for (int e = 0; e < E; e++) begin
+      first_next |= pick[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
+      granted_next |= pick_granted[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
+      lapsed_next |= resolving[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
+      lapsed_ok |= resolving[e] && valid[e] && !blocked[e] && credit[e];
+      lapsed_granted_ok |= resolving[e] && valid[e] && !blocked_granted[e] && credit[e];
+    end
+    lapsed_ok &= !clear;
+    lapsed_granted_ok &= !clear;
   end
+
+  choice_t first;
+  choice_t granted_choice;
+  choice_t lapsed;
+  logic    first_valid;
+  logic    first_lapse_valid;
+  logic    first_lapse_use;
+  logic    granted_valid;
+  logic    granted_lapse_valid;
+  logic    granted_lapse_use;
+  logic    was_granted;
+  logic    was_lapse;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      candidate <= 1'b0;
+      first_valid <= 1'b0;
+      first_lapse_valid <= 1'b0;
+      first_lapse_use <= 1'b0;
+      granted_valid <= 1'b0;
+      granted_lapse_valid <= 1'b0;
+      granted_lapse_use <= 1'b0;
+      was_granted <= 1'b0;
+      was_lapse <= 1'b0;
     end else begin
-      candidate <= candidate_next && (resolve_accept || !candidate_held);
+      first_valid <= first_valid_next;
+      first_lapse_use <= lapsed_ok && (first_held_next || !first_valid_next);
+      first_lapse_valid <= lapsed_ok || (first_valid_next && !first_held_next);
+      granted_valid <= granted_valid_next;
+      granted_lapse_use <= lapsed_granted_ok && (granted_held_next || !granted_valid_next);
+      granted_lapse_valid <= lapsed_granted_ok || (granted_valid_next && !granted_held_next);
+      was_granted <= grant;
+      was_lapse <= resolve && !resolve_accept;
     end
   end
 
   always_ff @(posedge clk) begin
-    candidate_tag <= tag_next;
-    candidate_class <= class_next;
-    candidate_need <= need_next;
-    candidate_beats <= beats_next;
-    candidate_spacing <= spacing_next;
-    candidate_room <= room_next;
+    first <= first_next;
+    granted_choice <= granted_next;
+    lapsed <= lapsed_next;
+  end
+
+  // selection by the registered grant and lapse
+  choice_t chosen;
+  logic    lapse_use;
+
+  always_comb begin
+    lapse_use = was_lapse && (was_granted ? granted_lapse_use : first_lapse_use);
+    case ({was_granted, was_lapse})
+      2'b00: candidate = first_valid;
+      2'b01: candidate = first_lapse_valid;
+      2'b10: candidate = granted_valid;
+      default: candidate = granted_lapse_valid;
+    endcase
+    chosen = lapse_use ? lapsed : (was_granted ? granted_choice : first);
+    candidate_tag = chosen.tag;
+    candidate_class = chosen.class_code;
+    candidate_need = chosen.need;
+    candidate_beats = chosen.beats;
+    candidate_spacing = chosen.spacing;
+    candidate_room = chosen.room;
   end
 
   // entry state
