@@ -2193,6 +2193,58 @@ module delphos_vca_tb;
     cycles(60);
   endtask
 
+  // a preferred neighbour whose entry may go is offered before any other, also
+  // in the cycle after its own offer and right after a lapse
+  task automatic case_preferred_offers();
+    program_preference(14'h001, 14'h001);
+    swap_tables(-1);
+    for (int round = 0; round < 2; round++) begin
+      int ids [$];
+      longint offers [$];
+      string what;
+      what = round == 0 ? "after an offer" : "after a lapse";
+
+      // two ordered writes from neighbour 0 and a backlog from neighbour 1, all requested before tx_ready rises
+      link.tx_ready_cmd = 1'b0;
+      cycles(10);
+      nb_lapse_pct[0] = 100 * round;
+      ro_pct = 0;
+      for (int i = 0; i < 2; i++) begin
+        ids.push_back(make_tx_beats(0, 0, CLASS_P, 1));
+        push_neighbour(0, ids[$]);
+      end
+      for (int i = 0; i < 12; i++) begin
+        ids.push_back(make_tx_beats(1, 0, CLASS_P, 1));
+        push_neighbour(1, ids[$]);
+      end
+      ro_pct = 20;
+      cycles(40);
+      link.tx_ready_cmd = 1'b1;
+      for (int n = 0; n < 60; n++) begin
+        cycles(1);
+        if (xbar_gnt_out[0])
+          offers.push_back(core_cycle);
+      end
+      nb_lapse_pct[0] = 0;
+
+      // every offer lapses in round 1 and is made again 6 cycles after the last
+      if (offers.size() < 2 + 2 * round) begin
+        fail($sformatf("preferred offers %s: neighbour 0 was offered %0d times in 60 cycles", what, offers.size()));
+      end else begin
+        if (offers[1] != offers[0] + 1)
+          fail($sformatf("preferred offers %s: neighbour 0's second write was offered %0d cycles after its first, not in the next cycle",
+                         what, offers[1] - offers[0]));
+        if (round == 1 && (offers[2] != offers[0] + 6 || offers[3] != offers[1] + 6))
+          fail($sformatf("preferred offers %s: offers lapsing in cycles %0d and %0d were made again in %0d and %0d, not 6 cycles later",
+                         what, offers[0], offers[1], offers[2], offers[3]));
+      end
+      foreach (ids[i])
+        wait_delivered(ids[i], 2000);
+    end
+    program_preference(14'h000, 14'h000);
+    swap_tables(-1);
+  endtask
+
   // cycles from the arrival of a read to its request
   localparam int READ_REQUEST_LIMIT = 2000;
 
@@ -2314,6 +2366,7 @@ module delphos_vca_tb;
       "ordering_ro": case_ordering_ro();
       "refill_rate": case_refill_rate();
       "offer_rate": case_offer_rate();
+      "preferred_offers": case_preferred_offers();
       "read_starvation": case_read_starvation();
       default: case_absent_discard();
     endcase
@@ -2335,12 +2388,13 @@ module delphos_vca_tb;
     case_refill_rate();
     case_offer_rate();
     case_ordering_ro();
+    case_preferred_offers();
     finish_test();
   endtask
 
   function automatic bit single_case(string name);
-    return name == "ordering_ro" || name == "refill_rate" || name == "offer_rate" || name == "read_starvation" ||
-           name == "absent_discard";
+    return name == "ordering_ro" || name == "refill_rate" || name == "offer_rate" || name == "preferred_offers" ||
+           name == "read_starvation" || name == "absent_discard";
   endfunction
 
   // one process per test keeps each one small for the compiler
