@@ -65,6 +65,12 @@ module mirror_queue #(
   // credit checks one cycle ahead, headers per pool and data per entry
   logic [2:0][3:0] header_pass_next;
   logic [2:0][3:0] header_pass;
+  logic [2:0]      header_any_next;
+  logic [2:0]      header_any;
+  logic [2:0]      data_any_next;
+  logic [2:0]      data_any;
+  logic [2:0]      data_twelve_next;
+  logic [2:0]      data_twelve;
   logic [E-1:0]    alloc_hit;
   logic [E-1:0]    data_exact_next;
   logic [E-1:0]    data_margin_next;
@@ -76,6 +82,9 @@ module mirror_queue #(
       for (int n = 0; n < 4; n++) begin
         header_pass_next[c][n] = infinite_header[c] || header_ok(avail_header[c], 3'(n + 1));
       end
+      header_any_next[c] = infinite_header[c] || header_ok(avail_header[c], 3'd0);
+      data_any_next[c] = infinite_data[c] || data_ok(avail_data[c], 7'd0);
+      data_twelve_next[c] = infinite_data[c] || data_ok(avail_data[c], 7'd12);
     end
 
     for (int e = 0; e < E; e++) begin
@@ -139,6 +148,8 @@ module mirror_queue #(
   logic [E-1:0] held;
   logic [E-1:0] credit;
   logic [E-1:0] room;
+  logic [E-1:0] credit_back;
+  logic [E-1:0] room_back;
   logic [E-1:0] eligible;
   logic [E-1:0] eligible_granted;
   logic [E-1:0] pick;
@@ -155,6 +166,9 @@ module mirror_queue #(
   always_comb begin
     for (int e = 0; e < E; e++) begin
       logic [3:0] header;
+      logic [3:0] header_back;
+      logic       data_back;
+      logic       twelve_back;
       logic [1:0] uncounted;
       logic       match_now;
       logic       match_prev;
@@ -177,6 +191,24 @@ module mirror_queue #(
       uncounted = 2'(match_now) + 2'(match_prev);
       credit[e] = header[uncounted] && ((uncounted == 2'd0) ? data_exact[e] : data_margin[e]);
       room[e] = header[uncounted + 2'd1] && data_margin[e];
+
+      // the same checks for a lapsing entry, whose own reservation is still
+      // in the pool and is released before it can be offered again
+      header_back = {header[2:0], header_any[0]};
+      data_back = data_any[0];
+      twelve_back = data_twelve[0];
+      if (class_code[e] == 2'd1) begin
+        header_back[0] = header_any[1];
+        data_back = data_any[1];
+        twelve_back = data_twelve[1];
+      end
+      if (class_code[e] == 2'd2) begin
+        header_back[0] = header_any[2];
+        data_back = data_any[2];
+        twelve_back = data_twelve[2];
+      end
+      credit_back[e] = header_back[uncounted] && ((uncounted == 2'd0) ? data_back : twelve_back);
+      room_back[e] = header_back[uncounted + 2'd1] && twelve_back;
 
       // an entry resolving now blocks only if it lapses, see held
       blocked[e] = 1'b0;
@@ -284,9 +316,9 @@ module mirror_queue #(
     for (int e = 0; e < E; e++) begin
       first_next |= pick[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
       granted_next |= pick_granted[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
-      lapsed_next |= resolving[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
-      lapsed_ok |= resolving[e] && valid[e] && !blocked[e] && credit[e];
-      lapsed_granted_ok |= resolving[e] && valid[e] && !blocked_granted[e] && credit[e];
+      lapsed_next |= resolving[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room_back[e]} : '0;
+      lapsed_ok |= resolving[e] && valid[e] && !blocked[e] && credit_back[e];
+      lapsed_granted_ok |= resolving[e] && valid[e] && !blocked_granted[e] && credit_back[e];
     end
     lapsed_ok &= !clear;
     lapsed_granted_ok &= !clear;
@@ -404,10 +436,16 @@ module mirror_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       header_pass <= '0;
+      header_any <= '0;
+      data_any <= '0;
+      data_twelve <= '0;
       data_exact <= '0;
       data_margin <= '0;
     end else begin
       header_pass <= header_pass_next;
+      header_any <= header_any_next;
+      data_any <= data_any_next;
+      data_twelve <= data_twelve_next;
       data_exact <= data_exact_next;
       data_margin <= data_margin_next;
     end
