@@ -229,7 +229,9 @@ each counterexample they give becomes a case of the bench run
        placement.
      - high
      - Each mirror queue registers its oldest allowed candidate with
-       credit, and the pick among eight follows a cycle later. A new
+       credit, beside the candidates to present if that one is granted or
+       the offer resolving in the same cycle lapses, and the pick among
+       eight follows a cycle later. A new
        request is offered one cycle later, so back-to-back transfer from
        one ingress and VC at 2 entries needs 6-beat TLPs instead of 5.
      - placement run records, bench runs ``workload`` and ``model_cases``
