@@ -2241,8 +2241,52 @@ module delphos_vca_tb;
       foreach (ids[i])
         wait_delivered(ids[i], 2000);
     end
+    preferred_read_lapses();
     program_preference(14'h000, 14'h000);
     swap_tables(-1);
+  endtask
+
+  // A read from neighbour 0 lapses again and again while reads of the others on
+  // the same VC are offered around it. The partner gives 130 NPD credits, which
+  // reads never use, so the 12-credit margin of a same-pool offer passes only
+  // through bit 7 of the count.
+  task automatic preferred_read_lapses();
+    int ids [$];
+    longint offers [$];
+    int late;
+    set_partner(100, 1800, 100, 130, 100, 1800);
+    link.fc_restart(10);
+    cycles(60);
+    link.tx_ready_cmd = 1'b0;
+    cycles(10);
+    nb_lapse_pct[0] = 100;
+    ids.push_back(make_tx_need(0, 0, CLASS_NP, SIZE_SMALL, 0));
+    push_neighbour(0, ids[0]);
+    for (int i = 0; i < 18; i++) begin
+      ids.push_back(make_tx_need(1 + i % 3, 0, CLASS_NP, SIZE_SMALL, 0));
+      push_neighbour(1 + i % 3, ids[$]);
+    end
+    cycles(40);
+    link.tx_ready_cmd = 1'b1;
+    for (int n = 0; n < 60; n++) begin
+      cycles(1);
+      if (xbar_gnt_out[0])
+        offers.push_back(core_cycle);
+    end
+    nb_lapse_pct[0] = 0;
+
+    late = 0;
+    for (int i = 1; i < offers.size(); i++)
+      if (offers[i] != offers[i - 1] + 6)
+        late++;
+    if (offers.size() < 8 || late != 0)
+      fail($sformatf("preferred offers after a lapse of a read: %0d offers to neighbour 0 in 60 cycles, %0d of them not 6 cycles after the lapsed one before",
+                     offers.size(), late));
+    foreach (ids[i])
+      wait_delivered(ids[i], 2000);
+    generous_partner();
+    link.fc_restart(10);
+    cycles(60);
   endtask
 
   // cycles from the arrival of a read to its request
