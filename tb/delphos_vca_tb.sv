@@ -2345,29 +2345,31 @@ module delphos_vca_tb;
     wait_rx_delivered("read starvation", 10000);
   endtask
 
-  // every TLP queued towards a neighbour when it leaves is discarded, however short its absence
+  // Every TLP queued towards a neighbour when it leaves is discarded, however
+  // short its absence, its receive credits come back, and the neighbour's new
+  // TLPs go out once it is back. Each round takes another neighbour and fills
+  // the posted, non-posted and completion queues of both VCs behind its entries.
   task automatic case_absent_discard();
-    int k;
     int absences [4] = '{16, 150, 16, 150};
-    k = 3;
     link.gen_on = 1'b0;
     wait_rx_delivered("before absent discard", 10000);
-    foreach (absences[r]) begin
+    foreach (absences[k]) begin
       int queued [$];
-      int read;
+      int fresh [$];
+      int reads [2];
       int sent;
 
-      // ten TLPs wait towards k, a read among them
+      // seven TLPs per VC wait towards k, four in its entries and stages
       nb_offer_on[k] = 1'b0;
-      for (int n = 0; n < 10; n++) begin
-        if (n == 4) begin
-          read = make_rx_read(slice_of(k), 0);
-          queued.push_back(read);
-        end else begin
-          queued.push_back(make_rx_beats(slice_of(k), 0, CLASS_P, 1, 4));
-        end
-        link.push_tlp(queued[n]);
+      for (int v = 0; v < 2; v++) begin
+        for (int n = 0; n < 5; n++)
+          queued.push_back(make_rx_beats(slice_of(k), v, CLASS_P, 1, 4));
+        reads[v] = make_rx_read(slice_of(k), v);
+        queued.push_back(reads[v]);
+        queued.push_back(make_rx_exact(slice_of(k), v, CLASS_CPL, SIZE_SMALL));
       end
+      foreach (queued[n])
+        link.push_tlp(queued[n]);
       wait_link_idle(4000);
       cycles(100);
 
@@ -2379,24 +2381,32 @@ module delphos_vca_tb;
       link.gen_on = 1'b1;
       cycles(50);
       nb_ready_cmd[k] = 1'b0;
-      cycles(absences[r]);
+      cycles(absences[k]);
       nb_ready_cmd[k] = 1'b1;
       nb_offer_on[k] = 1'b1;
       cycles(300);
       link.gen_on = 1'b0;
       link.gen_dest_mask = 5'b11111;
       link.gen_size = SIZE_MIX;
-      wait_rx_delivered($sformatf("absent discard round %0d", r), 10000);
+      wait_rx_delivered($sformatf("absent discard towards neighbour %0d", k), 10000);
       sent = 0;
       foreach (queued[n])
         if (rec[queued[n]].state == ST_DONE)
           sent++;
-      if (sent != 0) begin
-        string fate;
-        fate = rec[read].state == ST_DONE ? "among them" : "discarded";
-        fail($sformatf("absent discard: %0d of the %0d TLPs queued towards neighbour %0d were sent after its absence of %0d cycles (the read %h %s)",
-                       sent, queued.size(), k, absences[r], read, fate));
+      if (sent != 0)
+        fail($sformatf("absent discard: %0d of the %0d TLPs queued towards neighbour %0d were sent after its absence of %0d cycles (reads %h %h)",
+                       sent, queued.size(), k, absences[k], reads[0], reads[1]));
+
+      // new TLPs of every class towards k
+      for (int v = 0; v < 2; v++) begin
+        fresh.push_back(make_rx_beats(slice_of(k), v, CLASS_P, 1, 4));
+        fresh.push_back(make_rx_read(slice_of(k), v));
+        fresh.push_back(make_rx_exact(slice_of(k), v, CLASS_CPL, SIZE_SMALL));
       end
+      foreach (fresh[n])
+        link.push_tlp(fresh[n]);
+      foreach (fresh[n])
+        wait_delivered(fresh[n], 2000);
     end
   endtask
 
