@@ -117,7 +117,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass on the final netlist (OCC cone of 81 cells simulated) | `make check-own` in `make signoff`, `runs/signoff-5.rst` |
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
-| Bench, coverage, mutants | pass | pass: 12 runs; lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `6940e01` |
+| Bench, coverage, mutants | pass | pass: 12 runs; lines 98.8 %, branches 98.1 %; mutants 26 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `818676f` |
 | Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
@@ -207,21 +207,33 @@ estimates of the routed result.
   which only the bench exercises.
 - The slice is 2.7 times the planned instance count; `PENDING_ENTRIES` is 2,
   the nearest allowed value (`runs/synth-size.rst`).
-- Four mutants survive the bench (numbers from the draw at `6940e01`).
-  Mutant 99 of the control set (the phase table's fetch dropped during a
-  register access) is caught by the `tx_ready` run, which checks the
-  active table's preference word by word while the shadow table is
-  written and read. That run no longer checks a preference that differs
-  between the two VCs, which its earlier version did. Mutant 95 of the
-  control set (`HDR_ERRORS` bits 15:0 counting on past 0xFFFF) is caught
-  by the `ecc` run, which gives 65,600 header entries a single-bit error
-  with every neighbour absent and reads 0xFFFE after 65,534 of them and
-  0xFFFF at the end, where the mutant reads 0x0040. The 64 receive header
-  credits hold that stream to about 0.85 TLPs per `link_clk` cycle, so
-  the run simulates 81 us and takes about 15 s, and the twelve runs take
-  36 to 41 s together against the tool's aim of 40 s. The survivors are
-  argued from the RTL, not proved:
-  - 24 (the credit-limit hold captured while the flow-control request is
+- Four mutants of the 30 drawn over all modules survive the bench (numbers
+  from the draw at `818676f`). Mutant 3 (the 12-credit margin of a lapsing
+  entry in the queue of neighbour 0 on VC 0 failing for NPD counts whose
+  bits 6:0 are below 12 while bits 10:7 are not 0) is caught by the
+  `model_cases` run, where a read of the preferred neighbour lapses again
+  and again at 130 NPD credits while reads of the other neighbours are
+  offered around it, and must be offered again 6 cycles after each lapse.
+  Mutant 6 (the posted queue of VC 1 towards neighbour 0 never drained
+  after a cut) is caught by the `neighbour_reset` run, which fills the
+  posted, non-posted and completion queues of both VCs towards each
+  neighbour in turn before a short absence and then checks the receive
+  credits and new TLPs of every class towards it. Mutant 102 of the
+  control set (the phase table's fetch dropped during a register access)
+  is caught by the `tx_ready` run, which checks the active table's
+  preference word by word while the shadow table is written and read. That
+  run no longer checks a preference that differs between the two VCs,
+  which its earlier version did. Mutant 95 of the control set
+  (`HDR_ERRORS` bits 15:0 counting on past 0xFFFF) is caught by the `ecc`
+  run, which gives 65,600 header entries a single-bit error with every
+  neighbour absent and reads 0xFFFE after 65,534 of them and 0xFFFF at the
+  end, where the mutant reads 0x0040. The 64 receive header credits hold
+  that stream to about 0.85 TLPs per `link_clk` cycle, so the run
+  simulates 81 us and takes 15 to 21 s, and the twelve runs take 51 to 56
+  s together against the tool's aim of 40 s. The survivors are argued from
+  the RTL, not proved. Three of them are equivalent at the ports, and the
+  fourth (21) is not:
+  - 25 (the credit-limit hold captured while the flow-control request is
     up) differs only between a `link_clk` reset and the first
     acknowledge, the one time the request is up while `seen` is low. The
     first valid cycle after the acknowledge captures the hold again in
@@ -229,20 +241,22 @@ estimates of the routed result.
     cycles later. The `core_clk` side gates every infinite flag with that
     valid bit, which crosses in the same synchronizer, so no port or
     register differs.
-  - 29 (the first stage of the `rx_fc_freed_ph1` synchronizer without
-    reset) loads the source's Gray count on every `link_clk` edge. The
-    first `core_clk` edge of a joint reset clears that count, always
-    before the last `link_clk` edge in reset, because each side leaves
-    reset two cycles of its own clock after the pins, every clock runs
-    during reset, and one `core_clk` cycle is shorter than two of
-    `link_clk`. The stage therefore holds 0 before the second stage and
-    the count leave reset.
-  - 14 (next-cell entry 76 written on the falling `link_clk` edge) writes
-    the same value half a cycle early, since its enable and data come from
-    `link_clk` registers. Cell 76 then belongs to the TLP being received,
-    and the `core_clk` side reads its entry only after that TLP's number
-    has crossed.
-  - 20 (the free header list's first pop skipping numbers 1 to 4) leaves
+  - 30 (the first stage of the `rx_fc_freed_ph1` synchronizer without
+    reset) loads the source's Gray count on every `link_clk` edge. Both
+    sides of this crossing are reset only by the joint reset. The first
+    `core_clk` edge of a joint reset clears that count, always before the
+    last `link_clk` edge in reset, because each side leaves reset two
+    cycles of its own clock after the pins, every clock runs during
+    reset, and one `core_clk` cycle is shorter than two of `link_clk`. No
+    credit is freed before the link side has received a TLP, so the stage
+    holds 0 when the second stage and the count leave reset.
+  - 15 (the clock of next-cell entry 76 inverted at its clock gate) writes
+    the entry on the falling `link_clk` edge, with the same value half a
+    cycle early, since its enable and data come from `link_clk`
+    registers. Cell 76 then belongs to the TLP being received, and the
+    `core_clk` side reads its entry only after that TLP's number has
+    crossed.
+  - 21 (the free header list's first pop skipping numbers 1 to 4) leaves
     124 header numbers, against at most 64 header credits and the few
     numbers on their way back, so the list never runs empty. The numbers
     themselves differ, and the scrub after a `core_clk` reset walks them
@@ -250,11 +264,10 @@ estimates of the routed result.
     `rx_fc_freed_*`, their order across pools after the first 124 TLPs,
     and the rise of `xbar_ready_out` can therefore move. The interface
     specification fixes none of these, so only a check of the
-    implementation's own timing would catch it. A TLP cut by a `link_clk`
-    reset holds a number without a credit, but the `core_clk` side
-    returns it as soon as it crosses, and a `link_clk` reset during a
-    `core_clk` reset is a joint reset, so such TLPs cannot pile up and
-    run the list empty either.
+    implementation's own timing would catch it, and the bench has none.
+    A TLP cut by a `link_clk` reset keeps its number for reuse, and a
+    `link_clk` reset during a `core_clk` reset is a joint reset, so such
+    TLPs cannot pile up and run the list empty either.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
 - `.ci/run` takes 30 minutes against the 20-minute aim, and took 37 when
