@@ -98,7 +98,8 @@ cycle later than the synchronizer and all in the same cycle. The queue
 manager takes six such copies, one for its own registers and one for each
 of its units (header check, queues, ingress entries, sender, release
 walker), since a single copy spread over it needed about half the period
-in buffers. The
+in buffers. The neighbours' ready inputs are registered once for each of
+these units for the same reason. The
 ``link_clk`` units take ``link_reset`` directly, because the receive pins
 must stop taking beats in the first cycle of a link reset. It also gives
 the joint resets ``core_joint_reset`` and

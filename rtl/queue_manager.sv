@@ -68,16 +68,29 @@ module queue_manager #(
   assign rst = core_reset[0];
 
   // neighbour inputs behind the pins
+  // one copy of the ready inputs per unit, to keep each copy's load local
   logic [15:0] grant;
-  logic [3:0]  ready;
+  logic [3:0]  ready_in;
+  logic [3:0]  check_ready;
+  logic [3:0]  queues_ready;
+  logic [3:0]  entries_ready;
+  logic [3:0]  sender_ready;
+
+  assign ready_in = {xbar_ready_in3, xbar_ready_in2, xbar_ready_in1, xbar_ready_in0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant <= '0;
-      ready <= '0;
+      check_ready <= '0;
+      queues_ready <= '0;
+      entries_ready <= '0;
+      sender_ready <= '0;
     end else begin
       grant <= {xbar_gnt_in3, xbar_gnt_in2, xbar_gnt_in1, xbar_gnt_in0};
-      ready <= {xbar_ready_in3, xbar_ready_in2, xbar_ready_in1, xbar_ready_in0};
+      check_ready <= ready_in;
+      queues_ready <= ready_in;
+      entries_ready <= ready_in;
+      sender_ready <= ready_in;
     end
   end
 
@@ -157,7 +170,7 @@ module queue_manager #(
     .rst             (core_reset[1]),
     .enable          (~scrubbing),
     .own_slice       (own_slice),
-    .ready           (ready),
+    .ready           (check_ready),
     .tlp_valid       (tlp_valid),
     .tlp_hdr         (tlp_hdr),
     .tlp_pop         (tlp_pop),
@@ -197,7 +210,7 @@ module queue_manager #(
     .clk            (clk),
     .rst            (core_reset[2]),
     .scan_en        (scan_en),
-    .ready          (ready),
+    .ready          (queues_ready),
     .enqueue_valid  (enqueue_valid),
     .enqueue_hdr    (enqueue_hdr),
     .enqueue_queue  (enqueue_queue),
@@ -240,7 +253,7 @@ module queue_manager #(
     .clk             (clk),
     .rst             (core_reset[3]),
     .scan_en         (scan_en),
-    .ready           (ready),
+    .ready           (entries_ready),
     .own_slice       (own_slice),
     .load_valid      (load_valid),
     .load_entry      (load_entry),
@@ -280,7 +293,7 @@ module queue_manager #(
     .clk           (clk),
     .rst           (core_reset[4]),
     .own_slice     (own_slice),
-    .ready         (ready),
+    .ready         (sender_ready),
     .grant         (grant),
     .acceptable    (acceptable),
     .entry_beat    (entry_beat),
