@@ -329,11 +329,14 @@ therefore never let lapse for want of the slot.
    * - Signal
      - Dir
      - Meaning
-   * - ``entry_empty[e]``
+   * - ``entry_empty_next[e]``
      - out
-     - the stage of entry ``e`` can take a TLP; 0 while the entry holds a
-       non-posted TLP that waits for its offer, and in the cycle after a
-       request
+     - the stage of entry ``e`` can take a TLP in the next cycle; 0 while the
+       entry holds a non-posted TLP that waits for its offer, and in the
+       cycle after a request
+   * - ``entry_class_next[2e+1:2e]``
+     - out
+     - the class of the TLP in entry ``e`` in the next cycle
    * - ``load_valid``, ``load_entry``, ``load_hdr``, ``load_class``,
        ``load_ro``, ``load_dwords``
      - in

@@ -17,6 +17,7 @@ module header_check (
   output logic              enqueue_valid,
   output logic [6:0]        enqueue_hdr,
   output logic [4:0]        enqueue_queue,
+  output logic [2:0]        enqueue_group,
   output logic              enqueue_ro,
   output logic [3:0]        enqueue_dwords,
   output logic              discard_valid,
@@ -41,6 +42,7 @@ module header_check (
   logic         route_keep;
   logic [6:0]   route_hdr;
   logic [4:0]   route_queue;
+  logic [2:0]   route_group;
   logic         route_ro;
   logic [3:0]   route_dwords;
 
@@ -142,6 +144,7 @@ module header_check (
     route_keep <= keep;
     route_hdr <= decoded_hdr;
     route_queue <= 5'({neighbour, decoded_vc}) * 5'd3 + 5'(decoded_class);
+    route_group <= {neighbour, decoded_vc};
     route_ro <= decoded_ro;
     route_dwords <= decoded_dwords;
   end
@@ -149,6 +152,7 @@ module header_check (
   assign enqueue_valid = route_valid & route_keep;
   assign enqueue_hdr = route_hdr;
   assign enqueue_queue = route_queue;
+  assign enqueue_group = route_group;
   assign enqueue_ro = route_ro;
   assign enqueue_dwords = route_dwords;
   assign discard_valid = route_valid & ~route_keep;

@@ -18,7 +18,8 @@ module ingress_entries #(
   input  logic [128*18-1:0]       release_fields,
   input  logic [256*8-1:0]        next_cells,
   output logic [ENTRIES-1:0]    entry_waiting,
-  output logic [ENTRIES-1:0]    entry_empty,
+  output logic [ENTRIES-1:0]    entry_empty_next,
+  output logic [ENTRIES*2-1:0]  entry_class_next,
 
   output logic [1:0]            ahead_valid,
   output logic [6:0]            ahead_row0,
@@ -198,6 +199,7 @@ module ingress_entries #(
     logic             release_send;
     logic             release_held;
     logic             release_stage;
+    logic [1:0]       class_next;
 
     assign load_here[e] = load_valid & (load_entry == ENTRY_BITS'(e));
     assign record_here[e] = lookup_valid & (lookup_entry == ENTRY_BITS'(e));
@@ -414,7 +416,13 @@ module ingress_entries #(
 
     // A stage is not loaded behind a non-posted TLP that waits for its offer,
     // because posted TLPs and completions must be able to pass it.
-    assign entry_empty[e] = (stage_state[e] == EMPTY) & ~requested[e] & ~((state[e] == OPEN) & (class_code[e] == 2'd1));
+    // The loader registers these, so they are given for the next cycle. A
+    // stage that requests now is not empty in the next cycle either.
+    assign class_next = requested[e] ? stage_class[e] : class_code[e];
+    assign entry_class_next[2*e +: 2] = class_next;
+    assign entry_empty_next[e] = (((stage_state[e] == EMPTY) & ~load_here[e]) | ((stage_state[e] == DROP) & release_stage))
+                               & ~((state[e] == OPEN) & ready[NEIGHBOUR] & ~accept_now[e] & (class_next == 2'd1));
+
     assign entry_waiting[e] = ~not_open[e];
     assign entry_done[e] = done[e];
     assign entry_hdr[7*e +: 7] = done_hdr[e];

@@ -160,6 +160,7 @@ module queue_manager #(
   logic        enqueue_valid;
   logic [6:0]  enqueue_hdr;
   logic [4:0]  enqueue_queue;
+  logic [2:0]  enqueue_group;
   logic        enqueue_ro;
   logic [3:0]  enqueue_dwords;
   logic        discard_valid;
@@ -182,6 +183,7 @@ module queue_manager #(
     .enqueue_valid   (enqueue_valid),
     .enqueue_hdr     (enqueue_hdr),
     .enqueue_queue   (enqueue_queue),
+    .enqueue_group   (enqueue_group),
     .enqueue_ro      (enqueue_ro),
     .enqueue_dwords  (enqueue_dwords),
     .discard_valid   (discard_valid),
@@ -192,7 +194,8 @@ module queue_manager #(
 
   // queues and loader
   logic [ENTRIES-1:0]    entry_waiting;
-  logic [ENTRIES-1:0]    entry_empty;
+  logic [ENTRIES-1:0]    entry_empty_next;
+  logic [ENTRIES*2-1:0]  entry_class_next;
   logic [ENTRIES*2-1:0]  entry_class;
   logic                  load_valid;
   logic [ENTRY_BITS-1:0] load_entry;
@@ -214,11 +217,12 @@ module queue_manager #(
     .enqueue_valid  (enqueue_valid),
     .enqueue_hdr    (enqueue_hdr),
     .enqueue_queue  (enqueue_queue),
+    .enqueue_group  (enqueue_group),
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
-    .entry_waiting  (entry_waiting),
-    .entry_empty    (entry_empty),
-    .entry_class    (entry_class),
+    .entry_waiting    (entry_waiting),
+    .entry_empty_next (entry_empty_next),
+    .entry_class_next (entry_class_next),
     .load_valid     (load_valid),
     .load_entry     (load_entry),
     .load_hdr       (load_hdr),
@@ -264,7 +268,8 @@ module queue_manager #(
     .release_fields  (release_fields),
     .next_cells      (next_cells),
     .entry_waiting   (entry_waiting),
-    .entry_empty     (entry_empty),
+    .entry_empty_next (entry_empty_next),
+    .entry_class_next (entry_class_next),
     .ahead_valid     (ahead_valid),
     .ahead_row0      (ahead_row0),
     .ahead_row1      (ahead_row1),

@@ -11,12 +11,13 @@ module tlp_queues #(
   input  logic                  enqueue_valid,
   input  logic [6:0]            enqueue_hdr,
   input  logic [4:0]            enqueue_queue,
+  input  logic [2:0]            enqueue_group,
   input  logic                  enqueue_ro,
   input  logic [3:0]            enqueue_dwords,
 
   input  logic [ENTRIES-1:0]    entry_waiting,
-  input  logic [ENTRIES-1:0]    entry_empty,
-  input  logic [ENTRIES*2-1:0]  entry_class,
+  input  logic [ENTRIES-1:0]    entry_empty_next,
+  input  logic [ENTRIES*2-1:0]  entry_class_next,
   output logic                  load_valid,
   output logic [ENTRY_BITS-1:0] load_entry,
   output logic [6:0]            load_hdr,
@@ -34,7 +35,10 @@ module tlp_queues #(
   logic [6:0]  head [24];
   logic [6:0]  tail [24];
   logic [23:0] filled;
+  logic [23:0] filled_next;
   logic [7:0]  head_stamp [24];
+  logic [7:0]  stamp_kept [24];
+  logic [7:0]  stamp_drained [24];
   logic [23:0] head_ro;
   logic [3:0]  head_dwords [24];
   logic [7:0]  stamp_count [8];
@@ -55,7 +59,6 @@ module tlp_queues #(
   logic [6:0]  pop_hdr;
   logic [19:0] pop_link;
 
-  logic [2:0]  enqueue_group;
   logic [7:0]  enqueue_stamp;
 
   logic        drain_found;
@@ -71,7 +74,6 @@ module tlp_queues #(
   assign pop_link = link[pop_hdr];
 
   // enqueue
-  assign enqueue_group = 3'(enqueue_queue / 5'd3);
   assign enqueue_stamp = stamp_count[enqueue_group];
   assign link_row = tail[enqueue_queue];
   assign link_write = enqueue_valid & filled[enqueue_queue]
@@ -97,28 +99,49 @@ module tlp_queues #(
     assign enqueue_here = enqueue_valid & (enqueue_queue == 5'(q));
     assign single = head[q] == tail[q];
 
+    assign filled_next[q] = enqueue_here | (filled[q] & ~(pop_here & single));
+
     always_ff @(posedge clk) begin
       if (rst) begin
         filled[q] <= 1'b0;
-      end else if (enqueue_here) begin
-        filled[q] <= 1'b1;
-      end else if (pop_here && single) begin
-        filled[q] <= 1'b0;
+      end else begin
+        filled[q] <= filled_next[q];
+      end
+    end
+
+    // next head stamp without a drain and with one, for the head order below
+    logic load_here;
+    logic drain_here;
+
+    assign load_here = load_valid & (load_queue == 5'(q));
+    assign drain_here = load_valid ? load_here : (drain_queue == 5'(q));
+
+    always_comb begin
+      stamp_kept[q] = head_stamp[q];
+      if (enqueue_here && (!filled[q] || (load_here && single))) begin
+        stamp_kept[q] = enqueue_stamp;
+      end else if (load_here) begin
+        stamp_kept[q] = pop_link[12:5];
+      end
+      stamp_drained[q] = head_stamp[q];
+      if (enqueue_here && (!filled[q] || (drain_here && single))) begin
+        stamp_drained[q] = enqueue_stamp;
+      end else if (drain_here) begin
+        stamp_drained[q] = pop_link[12:5];
       end
     end
 
     always_ff @(posedge clk) begin
       if (enqueue_here && (!filled[q] || (pop_here && single))) begin
         head[q] <= enqueue_hdr;
-        head_stamp[q] <= enqueue_stamp;
         head_ro[q] <= enqueue_ro;
         head_dwords[q] <= enqueue_dwords;
       end else if (pop_here) begin
         head[q] <= pop_link[19:13];
-        head_stamp[q] <= pop_link[12:5];
         head_ro[q] <= pop_link[4];
         head_dwords[q] <= pop_link[3:0];
       end
+      head_stamp[q] <= drain_take ? stamp_drained[q] : stamp_kept[q];
       if (enqueue_here) begin
         tail[q] <= enqueue_hdr;
       end
@@ -179,20 +202,22 @@ module tlp_queues #(
   logic [7:0]   winner;
   logic [1:0]   pick_class [8];
   logic [P-1:0] pick_slot [8];
+  logic [6:0]   pick_hdr [8];
+  logic         pick_ro [8];
+  logic [3:0]   pick_dwords [8];
 
   for (genvar g = 0; g < 8; g++) begin : g_group
     logic [2:0]   present;
-    logic [7:0]   stamp_p;
-    logic [7:0]   stamp_np;
-    logic [7:0]   stamp_cpl;
     logic         p_before_np;
     logic         p_before_cpl;
     logic         np_before_cpl;
     logic [P-1:0] empty;
-    logic [P-1:0] nonposted;
+    logic [P-1:0] empty_next;
+    logic [P-1:0] nonposted_next;
     logic         room_one;
     logic         room_two;
-    logic         drains;
+    logic         room_two_next;
+    logic         drains_next;
     logic         np_waits;
     logic         busy;
     logic         take_p;
@@ -203,26 +228,34 @@ module tlp_queues #(
     logic         pick_cpl;
 
     assign present = filled[3*g +: 3];
-    assign stamp_p = head_stamp[3*g];
-    assign stamp_np = head_stamp[3*g+1];
-    assign stamp_cpl = head_stamp[3*g+2];
 
-    assign p_before_np = earlier(stamp_p, stamp_np);
-    assign p_before_cpl = earlier(stamp_p, stamp_cpl);
-    assign np_before_cpl = earlier(stamp_np, stamp_cpl);
+    // Head order, compared on the next heads so that the loader reads flops.
+    // drain_take comes late from the release walker, so it picks one of two
+    // compares after them.
+    always_ff @(posedge clk) begin
+      if (drain_take) begin
+        p_before_np <= earlier(stamp_drained[3*g], stamp_drained[3*g+1]);
+        p_before_cpl <= earlier(stamp_drained[3*g], stamp_drained[3*g+2]);
+        np_before_cpl <= earlier(stamp_drained[3*g+1], stamp_drained[3*g+2]);
+      end else begin
+        p_before_np <= earlier(stamp_kept[3*g], stamp_kept[3*g+1]);
+        p_before_cpl <= earlier(stamp_kept[3*g], stamp_kept[3*g+2]);
+        np_before_cpl <= earlier(stamp_kept[3*g+1], stamp_kept[3*g+2]);
+      end
+    end
 
-    assign empty = entry_empty[g*P +: P];
-    assign room_one = |empty;
+    // free entries, registered from the entries' next states
+    assign empty_next = entry_empty_next[g*P +: P];
 
     for (genvar i = 0; i < P; i++) begin : g_slot
-      assign nonposted[i] = entry_class[2*(g*P+i) +: 2] == 2'd1;
+      assign nonposted_next[i] = entry_class_next[2*(g*P+i) +: 2] == 2'd1;
     end
 
     always_comb begin
-      room_two = 1'b0;
+      room_two_next = 1'b0;
       for (int i = 0; i < P; i++) begin
         for (int j = i + 1; j < P; j++) begin
-          room_two = room_two | (empty[i] & empty[j]);
+          room_two_next = room_two_next | (empty_next[i] & empty_next[j]);
         end
       end
     end
@@ -251,8 +284,21 @@ module tlp_queues #(
     // completion, which drains and frees the second entry that the non-posted
     // head needs. While every other entry holds a non-posted TLP they take it,
     // so they never wait behind a non-posted TLP that cannot go.
-    assign drains = |(~empty & ~nonposted);
-    assign np_waits = present[1] & ~room_two & drains;
+    assign drains_next = |(~empty_next & ~nonposted_next);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        empty <= '1;
+        room_one <= 1'b1;
+        room_two <= P > 1;
+        np_waits <= 1'b0;
+      end else begin
+        empty <= empty_next;
+        room_one <= |empty_next;
+        room_two <= room_two_next;
+        np_waits <= filled_next[3*g+1] & ~room_two_next & drains_next;
+      end
+    end
 
     // a non-posted head never passes an older posted head, the others only with ro
     assign busy = load_valid & (load_group == 3'(g));
@@ -268,6 +314,23 @@ module tlp_queues #(
 
     assign want[g] = live[g/2] & ~busy & ~drain_wait & (take_p | take_np | take_cpl);
     assign pick_class[g] = {pick_cpl, pick_np};
+
+    // the group's pick, ahead of the winner select
+    always_comb begin
+      pick_hdr[g] = head[3*g];
+      pick_ro[g] = head_ro[3*g];
+      pick_dwords[g] = head_dwords[3*g];
+      if (pick_np) begin
+        pick_hdr[g] = head[3*g+1];
+        pick_ro[g] = head_ro[3*g+1];
+        pick_dwords[g] = head_dwords[3*g+1];
+      end
+      if (pick_cpl) begin
+        pick_hdr[g] = head[3*g+2];
+        pick_ro[g] = head_ro[3*g+2];
+        pick_dwords[g] = head_dwords[3*g+2];
+      end
+    end
   end
 
   round_robin #(
@@ -296,7 +359,7 @@ module tlp_queues #(
     if (!rst) begin
       for (int g = 0; g < 8; g++) begin
         if (winner[g]) begin
-          pop_hdr <= head[3*g + int'(pick_class[g])];
+          pop_hdr <= pick_hdr[g];
         end
       end
     end
@@ -308,9 +371,9 @@ module tlp_queues #(
         load_group <= 3'(g);
         load_queue <= 5'(3 * g) + 5'(pick_class[g]);
         load_class <= pick_class[g];
-        load_hdr <= head[3*g + int'(pick_class[g])];
-        load_ro <= head_ro[3*g + int'(pick_class[g])];
-        load_dwords <= head_dwords[3*g + int'(pick_class[g])];
+        load_hdr <= pick_hdr[g];
+        load_ro <= pick_ro[g];
+        load_dwords <= pick_dwords[g];
         for (int i = 0; i < P; i++) begin
           if (pick_slot[g][i]) begin
             load_entry <= ENTRY_BITS'(g * P + i);
