@@ -10,10 +10,6 @@ module round_robin #(
 
   logic [WIDTH-2:0] last;
   logic [WIDTH-1:0] above;
-  logic [WIDTH-1:0] upper_grant;
-  logic [WIDTH-1:0] lower_grant;
-  logic             upper_found;
-  logic             lower_found;
 
   // requests strictly after the last one granted
   assign above[0] = 1'b0;
@@ -22,24 +18,24 @@ module round_robin #(
     assign above[i] = above[i-1] | last[i-1];
   end
 
-  always_comb begin
-    upper_grant = '0;
-    lower_grant = '0;
-    upper_found = 1'b0;
-    lower_found = 1'b0;
-    for (int i = 0; i < WIDTH; i++) begin
-      if (request[i] && above[i] && !upper_found) begin
-        upper_grant[i] = 1'b1;
-        upper_found = 1'b1;
-      end
-      if (request[i] && !lower_found) begin
-        lower_grant[i] = 1'b1;
-        lower_found = 1'b1;
+  // A request is granted unless a request ahead of it is present. Which
+  // requests are ahead follows from last alone, so it settles before the
+  // requests arrive and leaves them a single AND-OR to the grant.
+  for (genvar i = 0; i < WIDTH; i++) begin : g_grant
+    logic [WIDTH-1:0] ahead;
+
+    for (genvar j = 0; j < WIDTH; j++) begin : g_ahead
+      if (j < i) begin : g_lower
+        assign ahead[j] = above[j] | ~above[i];
+      end else if (j > i) begin : g_upper
+        assign ahead[j] = above[j] & ~above[i];
+      end else begin : g_self
+        assign ahead[j] = 1'b0;
       end
     end
-  end
 
-  assign grant = upper_found ? upper_grant : lower_grant;
+    assign grant[i] = request[i] & ~|(request & ahead);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
