@@ -545,20 +545,35 @@ module ingress_entries #(
     .grant   (group_grant)
   );
 
+  // Each group's request word is formed beside the arbiter, which then picks
+  // one of eight.
+  logic [19:0] group_word [8];
+
+  for (genvar g = 0; g < 8; g++) begin : g_word
+    always_comb begin
+      group_word[g] = '0;
+      for (int i = 0; i < P; i++) begin
+        if (request_candidate[g*P+i]) begin
+          group_word[g][0] = 1'b1;
+          group_word[g][3:1] = (g / 2 < int'(own_slice)) ? 3'(g / 2) : 3'(g / 2 + 1);
+          group_word[g][4] = 1'(g % 2);
+          group_word[g][6:5] = stage_class[g*P+i];
+          group_word[g][7] = stage_ro[g*P+i];
+          group_word[g][9:8] = 2'(i);
+          group_word[g][13:10] = stage_beats[g*P+i];
+          group_word[g][19:14] = credits[g*P+i];
+        end
+      end
+    end
+  end
+
   always_comb begin
     request_word = '0;
+    for (int g = 0; g < 8; g++) begin
+      request_word = request_word | ({20{group_grant[g]}} & group_word[g]);
+    end
     for (int e = 0; e < ENTRIES; e++) begin
       request_now[e] = request_candidate[e] & group_grant[e/P];
-      if (request_now[e]) begin
-        request_word[0] = 1'b1;
-        request_word[3:1] = ((e / P) / 2 < int'(own_slice)) ? 3'((e / P) / 2) : 3'((e / P) / 2 + 1);
-        request_word[4] = 1'((e / P) % 2);
-        request_word[6:5] = stage_class[e];
-        request_word[7] = stage_ro[e];
-        request_word[9:8] = 2'(e % P);
-        request_word[13:10] = stage_beats[e];
-        request_word[19:14] = credits[e];
-      end
     end
   end
 

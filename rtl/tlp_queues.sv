@@ -109,23 +109,25 @@ module tlp_queues #(
       end
     end
 
-    // next head stamp without a drain and with one, for the head order below
     logic load_here;
     logic drain_here;
 
     assign load_here = load_valid & (load_queue == 5'(q));
     assign drain_here = load_valid ? load_here : (drain_queue == 5'(q));
 
+    // Next head stamp without a drain and with one, for the head order below.
+    // An enqueue here is to this queue's group, so that group's count is its
+    // stamp.
     always_comb begin
       stamp_kept[q] = head_stamp[q];
       if (enqueue_here && (!filled[q] || (load_here && single))) begin
-        stamp_kept[q] = enqueue_stamp;
+        stamp_kept[q] = stamp_count[q/3];
       end else if (load_here) begin
         stamp_kept[q] = pop_link[12:5];
       end
       stamp_drained[q] = head_stamp[q];
       if (enqueue_here && (!filled[q] || (drain_here && single))) begin
-        stamp_drained[q] = enqueue_stamp;
+        stamp_drained[q] = stamp_count[q/3];
       end else if (drain_here) begin
         stamp_drained[q] = pop_link[12:5];
       end
