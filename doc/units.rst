@@ -98,7 +98,8 @@ cycle later than the synchronizer and all in the same cycle. The queue
 manager takes six such copies, one for its own registers and one for each
 of its units (header check, queues, ingress entries, sender, release
 walker), since a single copy spread over it needed about half the period
-in buffers. The
+in buffers. The neighbours' ready inputs are registered once for each of
+these units for the same reason. The
 ``link_clk`` units take ``link_reset`` directly, because the receive pins
 must stop taking beats in the first cycle of a link reset. It also gives
 the joint resets ``core_joint_reset`` and
@@ -328,11 +329,14 @@ therefore never let lapse for want of the slot.
    * - Signal
      - Dir
      - Meaning
-   * - ``entry_empty[e]``
+   * - ``entry_empty_next[e]``
      - out
-     - the stage of entry ``e`` can take a TLP; 0 while the entry holds a
-       non-posted TLP that waits for its offer, and in the cycle after a
-       request
+     - the stage of entry ``e`` can take a TLP in the next cycle; 0 while the
+       entry holds a non-posted TLP that waits for its offer, and in the
+       cycle after a request
+   * - ``entry_class_next[2e+1:2e]``
+     - out
+     - the class of the TLP in entry ``e`` in the next cycle
    * - ``load_valid``, ``load_entry``, ``load_hdr``, ``load_class``,
        ``load_ro``, ``load_dwords``
      - in

@@ -18,7 +18,8 @@ module ingress_entries #(
   input  logic [128*18-1:0]       release_fields,
   input  logic [256*8-1:0]        next_cells,
   output logic [ENTRIES-1:0]    entry_waiting,
-  output logic [ENTRIES-1:0]    entry_empty,
+  output logic [ENTRIES-1:0]    entry_empty_next,
+  output logic [ENTRIES*2-1:0]  entry_class_next,
 
   output logic [1:0]            ahead_valid,
   output logic [6:0]            ahead_row0,
@@ -198,6 +199,7 @@ module ingress_entries #(
     logic             release_send;
     logic             release_held;
     logic             release_stage;
+    logic [1:0]       class_next;
 
     assign load_here[e] = load_valid & (load_entry == ENTRY_BITS'(e));
     assign record_here[e] = lookup_valid & (lookup_entry == ENTRY_BITS'(e));
@@ -414,7 +416,13 @@ module ingress_entries #(
 
     // A stage is not loaded behind a non-posted TLP that waits for its offer,
     // because posted TLPs and completions must be able to pass it.
-    assign entry_empty[e] = (stage_state[e] == EMPTY) & ~requested[e] & ~((state[e] == OPEN) & (class_code[e] == 2'd1));
+    // The loader registers these, so they are given for the next cycle. A
+    // stage that requests now is not empty in the next cycle either.
+    assign class_next = requested[e] ? stage_class[e] : class_code[e];
+    assign entry_class_next[2*e +: 2] = class_next;
+    assign entry_empty_next[e] = (((stage_state[e] == EMPTY) & ~load_here[e]) | ((stage_state[e] == DROP) & release_stage))
+                               & ~((state[e] == OPEN) & ready[NEIGHBOUR] & ~accept_now[e] & (class_next == 2'd1));
+
     assign entry_waiting[e] = ~not_open[e];
     assign entry_done[e] = done[e];
     assign entry_hdr[7*e +: 7] = done_hdr[e];
@@ -537,20 +545,35 @@ module ingress_entries #(
     .grant   (group_grant)
   );
 
+  // Each group's request word is formed beside the arbiter, which then picks
+  // one of eight.
+  logic [19:0] group_word [8];
+
+  for (genvar g = 0; g < 8; g++) begin : g_word
+    always_comb begin
+      group_word[g] = '0;
+      for (int i = 0; i < P; i++) begin
+        if (request_candidate[g*P+i]) begin
+          group_word[g][0] = 1'b1;
+          group_word[g][3:1] = (g / 2 < int'(own_slice)) ? 3'(g / 2) : 3'(g / 2 + 1);
+          group_word[g][4] = 1'(g % 2);
+          group_word[g][6:5] = stage_class[g*P+i];
+          group_word[g][7] = stage_ro[g*P+i];
+          group_word[g][9:8] = 2'(i);
+          group_word[g][13:10] = stage_beats[g*P+i];
+          group_word[g][19:14] = credits[g*P+i];
+        end
+      end
+    end
+  end
+
   always_comb begin
     request_word = '0;
+    for (int g = 0; g < 8; g++) begin
+      request_word = request_word | ({20{group_grant[g]}} & group_word[g]);
+    end
     for (int e = 0; e < ENTRIES; e++) begin
       request_now[e] = request_candidate[e] & group_grant[e/P];
-      if (request_now[e]) begin
-        request_word[0] = 1'b1;
-        request_word[3:1] = ((e / P) / 2 < int'(own_slice)) ? 3'((e / P) / 2) : 3'((e / P) / 2 + 1);
-        request_word[4] = 1'((e / P) % 2);
-        request_word[6:5] = stage_class[e];
-        request_word[7] = stage_ro[e];
-        request_word[9:8] = 2'(e % P);
-        request_word[13:10] = stage_beats[e];
-        request_word[19:14] = credits[e];
-      end
     end
   end
 

@@ -68,16 +68,29 @@ module queue_manager #(
   assign rst = core_reset[0];
 
   // neighbour inputs behind the pins
+  // one copy of the ready inputs per unit, to keep each copy's load local
   logic [15:0] grant;
-  logic [3:0]  ready;
+  logic [3:0]  ready_in;
+  logic [3:0]  check_ready;
+  logic [3:0]  queues_ready;
+  logic [3:0]  entries_ready;
+  logic [3:0]  sender_ready;
+
+  assign ready_in = {xbar_ready_in3, xbar_ready_in2, xbar_ready_in1, xbar_ready_in0};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       grant <= '0;
-      ready <= '0;
+      check_ready <= '0;
+      queues_ready <= '0;
+      entries_ready <= '0;
+      sender_ready <= '0;
     end else begin
       grant <= {xbar_gnt_in3, xbar_gnt_in2, xbar_gnt_in1, xbar_gnt_in0};
-      ready <= {xbar_ready_in3, xbar_ready_in2, xbar_ready_in1, xbar_ready_in0};
+      check_ready <= ready_in;
+      queues_ready <= ready_in;
+      entries_ready <= ready_in;
+      sender_ready <= ready_in;
     end
   end
 
@@ -147,6 +160,7 @@ module queue_manager #(
   logic        enqueue_valid;
   logic [6:0]  enqueue_hdr;
   logic [4:0]  enqueue_queue;
+  logic [2:0]  enqueue_group;
   logic        enqueue_ro;
   logic [3:0]  enqueue_dwords;
   logic        discard_valid;
@@ -157,7 +171,7 @@ module queue_manager #(
     .rst             (core_reset[1]),
     .enable          (~scrubbing),
     .own_slice       (own_slice),
-    .ready           (ready),
+    .ready           (check_ready),
     .tlp_valid       (tlp_valid),
     .tlp_hdr         (tlp_hdr),
     .tlp_pop         (tlp_pop),
@@ -169,6 +183,7 @@ module queue_manager #(
     .enqueue_valid   (enqueue_valid),
     .enqueue_hdr     (enqueue_hdr),
     .enqueue_queue   (enqueue_queue),
+    .enqueue_group   (enqueue_group),
     .enqueue_ro      (enqueue_ro),
     .enqueue_dwords  (enqueue_dwords),
     .discard_valid   (discard_valid),
@@ -179,7 +194,8 @@ module queue_manager #(
 
   // queues and loader
   logic [ENTRIES-1:0]    entry_waiting;
-  logic [ENTRIES-1:0]    entry_empty;
+  logic [ENTRIES-1:0]    entry_empty_next;
+  logic [ENTRIES*2-1:0]  entry_class_next;
   logic [ENTRIES*2-1:0]  entry_class;
   logic                  load_valid;
   logic [ENTRY_BITS-1:0] load_entry;
@@ -197,15 +213,16 @@ module queue_manager #(
     .clk            (clk),
     .rst            (core_reset[2]),
     .scan_en        (scan_en),
-    .ready          (ready),
+    .ready          (queues_ready),
     .enqueue_valid  (enqueue_valid),
     .enqueue_hdr    (enqueue_hdr),
     .enqueue_queue  (enqueue_queue),
+    .enqueue_group  (enqueue_group),
     .enqueue_ro     (enqueue_ro),
     .enqueue_dwords (enqueue_dwords),
-    .entry_waiting  (entry_waiting),
-    .entry_empty    (entry_empty),
-    .entry_class    (entry_class),
+    .entry_waiting    (entry_waiting),
+    .entry_empty_next (entry_empty_next),
+    .entry_class_next (entry_class_next),
     .load_valid     (load_valid),
     .load_entry     (load_entry),
     .load_hdr       (load_hdr),
@@ -240,7 +257,7 @@ module queue_manager #(
     .clk             (clk),
     .rst             (core_reset[3]),
     .scan_en         (scan_en),
-    .ready           (ready),
+    .ready           (entries_ready),
     .own_slice       (own_slice),
     .load_valid      (load_valid),
     .load_entry      (load_entry),
@@ -251,7 +268,8 @@ module queue_manager #(
     .release_fields  (release_fields),
     .next_cells      (next_cells),
     .entry_waiting   (entry_waiting),
-    .entry_empty     (entry_empty),
+    .entry_empty_next (entry_empty_next),
+    .entry_class_next (entry_class_next),
     .ahead_valid     (ahead_valid),
     .ahead_row0      (ahead_row0),
     .ahead_row1      (ahead_row1),
@@ -280,7 +298,7 @@ module queue_manager #(
     .clk           (clk),
     .rst           (core_reset[4]),
     .own_slice     (own_slice),
-    .ready         (ready),
+    .ready         (sender_ready),
     .grant         (grant),
     .acceptable    (acceptable),
     .entry_beat    (entry_beat),
