@@ -332,6 +332,18 @@ if {$own_trunk} {
 }
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 repair_clock_inverters
+
+# buffer sizes by load, about 1.5 fF per unit of drive
+proc pin_capacitance {iterm} {
+  set pin [lindex [get_lib_pins */[[$iterm getInst] getMaster]/[[$iterm getMTerm] getName]] 0]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin capacitance]
+}
+
+set leaf_sizes {BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 9 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP7_75t_SL 18 BUFx16f_ASAP7_75t_SL 1e9}
+
 # No non-default rule: on the full design the global router spent hours
 # demoting the rules of congested clock nets one at a time, each time starting
 # its overflow loop again. The tree's wires keep to M5 and above.
@@ -356,15 +368,6 @@ foreach {inst location} $pinned {
 # unit of drive. Sized so all through the tree at 2.5 fF, the latest flop
 # arrived 76 ps later, and 23 ps later with the leaves alone, so the buffers
 # above the leaves keep their size and the leaves get the lighter load.
-proc pin_capacitance {iterm} {
-  set pin [lindex [get_lib_pins */[[$iterm getInst] getMaster]/[[$iterm getMTerm] getName]] 0]
-  if {$pin eq ""} {
-    return 0.0
-  }
-  return [get_property $pin capacitance]
-}
-
-set leaf_sizes {BUFx4_ASAP7_75t_SL 6 BUFx6f_ASAP7_75t_SL 9 BUFx8_ASAP7_75t_SL 12 BUFx12f_ASAP7_75t_SL 18 BUFx16f_ASAP7_75t_SL 1e9}
 set counts [dict create]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue

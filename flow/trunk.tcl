@@ -3,11 +3,14 @@
 # 32 leaves of about 40 x 40 um. The root's registers move onto their leaf's
 # net; its clock gates move onto a tap of their own at the leaf, fed from
 # the trunk node three levels up, so that a gate and the tree below it start
-# earlier than the registers beside it. The tree builder then makes only the
-# local trees: below each leaf and tap, below each clock gate with more than
-# 8 registers or registers spread over more than 40 um (half perimeter), the
-# cfg_clk tree and the macro branches. A smaller gate drives its registers
-# itself, as an ICGx4 above 4. Gates of up to 32 registers within 80 um once
+# earlier than the registers beside it. A gate with up to 8 registers
+# inside 40 um (half perimeter) drives them itself, as an ICGx4 above 4, and
+# a gate with up to 32 inside 80 um drives one buffer at their centre. The
+# tree builder then makes only the local trees: below each leaf and tap,
+# below every other clock gate, the cfg_clk tree and the macro branches.
+# The tree builder's trees of two levels of BUFx16f below the 128
+# release-record gates had packed 96 to 98 % of two 10 um bins beside the
+# gates. Gates of up to 32 registers within 80 um once
 # drove their own: an ICGx4 with 20 to 33 registers gave up to 202 ps of
 # clock-pin slew at TT on the routed layout, against the limit of 60.
 #
@@ -19,6 +22,8 @@ namespace eval trunk {
   variable gate_up 3
   variable small_gate 8
   variable small_span 40.0
+  variable local_gate 32
+  variable local_span 80.0
   variable master BUFx16f_ASAP7_75t_SL
 
   proc buffer {name x y parent} {
@@ -137,6 +142,54 @@ namespace eval trunk {
     }
     return 1
   }
+
+  # true for a gate of up to 32 registers inside 80 um, which gets one
+  # buffer at their centre, sized for their pins and wire
+  proc one_buffer {gate net} {
+    variable local_gate
+    variable local_span
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set loads {}
+    set xs {}
+    set ys {}
+    set pins 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend loads $iterm
+      lappend xs $x
+      lappend ys $y
+      set pins [expr {$pins + [pin_capacitance $iterm]}]
+    }
+    set count [llength $loads]
+    if {!$count || $count > $local_gate} {
+      return 0
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$span > $local_span} {
+      return 0
+    }
+    set load [expr {$pins + 0.2 * $span}]
+    foreach {name limit} $::leaf_sizes {
+      if {$load <= $limit} break
+    }
+    set cell [[ord::get_db] findMaster $name]
+    set buffer [odb::dbInst_create $block $cell "[$gate getName]_local"]
+    $buffer setLocation [expr {int([tcl::mathop::+ {*}$xs] / $count - [$cell getWidth] / 2)}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / $count - [$cell getHeight] / 2)}]
+    $buffer setPlacementStatus PLACED
+    set local [odb::dbNet_create $block "[$gate getName]_local_net"]
+    $local setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $local
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $local
+    return 1
+  }
 }
 
 set clk_nets {}
@@ -145,12 +198,15 @@ foreach root [list $core_root $link_root] name {core_trunk link_trunk} {
 }
 lappend clk_nets [$cfg_root getName]
 set self_driven 0
+set one_buffered 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL" || $net eq $core_root || $net eq $link_root} continue
   if {[trunk::drives_itself $inst $net]} {
     incr self_driven
+  } elseif {[trunk::one_buffer $inst $net]} {
+    incr one_buffered
   } else {
     lappend clk_nets [$net getName]
   }
@@ -159,4 +215,4 @@ foreach name [dict keys $branches] {
   lappend clk_nets "${name}_net"
 }
 set clk_nets [lsort -unique $clk_nets]
-puts "nets for the tree builder: [llength $clk_nets]; gates that drive their registers: $self_driven"
+puts "nets for the tree builder: [llength $clk_nets]; gates that drive their registers: $self_driven; gates with one buffer: $one_buffered"

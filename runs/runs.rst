@@ -619,3 +619,13 @@ and DRC need routing.
      - 1,678 after round 10 (1,444 around the clock roots)
      - 
      - *Detailed route of the committed flow's global route (partial)*
+   * - repaired RTL with clock port buffers and leaf buffers by load
+     - ``1dd7568``
+     - global route (stopped before detailed route)
+     - -114.8 global route
+     - -8,565
+     - FF +4.2
+     - 503 first route, 17 after repair
+     - 
+     - 139,955 synthesized
+     - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*

@@ -1,0 +1,115 @@
+Clock port buffers, leaf buffers by load and the repaired RTL at global route
+===========================================================================
+
+The first layout of the repaired RTL (``1dd7568``: ordering with RO,
+refill in the cycle after the last beat, read-starvation bound,
+absent-neighbour discard, the OCC's synchronized switch, the first version
+of the egress offer repair), built by ``make route`` from an empty folder at
+8 threads with the flow of ``35cf1cd``. The run was stopped before detailed
+route, because setup after the repair on the global routes still missed by
+114.8 ps.
+
+Two changes in the tree stage came with it:
+
+- Each functional clock port drives one BUFx16f above its pin, which drives
+  the OCC's mux and the OCC flops' buffer. Sign-off's electrical check had
+  found no buffer on ``core_clk`` and ``link_clk`` (*Whole sign-off run on
+  the record-gate copies*).
+- The tree builder gave every one of its 4,271 buffers the strongest size,
+  BUFx16f, 2,394 of them with 8 loads or fewer. The cell density of the
+  tree-stage database in 10 um bins put two bins at x 130 to 150 um, y 20 to
+  30 um at 96 to 98 %, against a mean of 48 %, with up to 166 clock cells
+  each: the release-record gates (79 ICGx2 in 200 um2) with the roots and
+  leaves of their local trees. That is the 40 um tile that held 1,444 of
+  the 1,678 route violations of *Detailed route of the committed flow's
+  global route*. Buffers that drive only registers now take the smallest
+  size that drives their pins and wire within about 1.5 fF per unit of
+  drive.
+
+Trials of the sizing on the placement of this run (latest ``core_clk``
+flop arrival after the trunk, SS, placement estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Buffers resized
+     - ``core_clk`` flops
+   * - committed flow (*Clock-pin slew under small clock gates and a tree for the OCC flops*, older RTL)
+     - none
+     - 266.7 to 380.3 ps
+   * - port buffers, older RTL
+     - none
+     - 296.1 to 385.4 ps
+   * - every tree buffer at 2.5 fF per unit, older RTL
+     - 4,271 (4,079 to BUFx4)
+     - 313.3 to 461.6 ps
+   * - leaves only at 2.5 fF per unit, older RTL
+     - 1,153
+     - 295.0 to 408.2 ps
+   * - leaves only at 1.5 fF per unit, this run
+     - 1,208 (765 BUFx4, 286 BUFx6f, 156 BUFx8, 1 BUFx12f)
+     - 296.0 to 407.5 ps
+
+Sized all through, the tree lost 76 ps at its latest flop; with the leaves
+alone it loses about 22 ps against the port buffers alone. The hot bins did
+not clear: at this run's tree stage they read 98 % and 96 % with 102 and
+128 clock cells, because most record gates spread their registers over
+more than 40 um and keep a tree builder's tree of three BUFx16f (root and
+two leaves, only the leaves now smaller).
+
+Results
+-------
+
+.. image:: cts-13.png
+
+Global-route database of this run, cells and macros
+(``scripts/layout_png.py``).
+
+From ``build/reports`` (SS, func; global route with the global routes'
+parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Committed flow, older RTL (*Clock-pin slew under small clock gates and a tree for the OCC flops*)
+     - This run
+   * - setup after the tree stage, ``core_clk``
+     - -80.7 ps, -5.48 ns on 378
+     - -207.9 ps, -30.56 ns on 1,040
+   * - setup at global route after its repair, ``core_clk``
+     - -35.8 ps, -274.7 ps on 15
+     - -114.8 ps, -8.56 ns on 429
+   * - setup at global route after its repair, ``link_clk``
+     - -4.4 ps, -29.0 ps on 10
+     - +4.3 ps
+   * - hold after the repair, SS / TT / FF
+     - met / met / +8.2 ps
+     - +25.1 / +14.6 / +4.2 ps
+   * - overflow, first route / after the repair
+     - 0
+     - 503 (490 on M6) / 17
+   * - slew over the limit after the repair
+     - none
+     - ``next_cell_muxes`` inputs up to 512.1 ps against 320
+   * - synthesized cells
+     - 135,223
+     - 139,955
+
+The worst ``core_clk`` paths after the tree stage start at the registered
+neighbour ready of the header check and run about 25 cells through the
+loader of the queues (its group wants, round-robin winner, pick and the new
+discard and wait terms) to ``ingress_entries.load_hdr`` (-198.9 ps) and
+``tlp_queues.pop_hdr`` (-100.7 ps); 438 and 367 endpoints of the two units
+miss. The RTL has since registered the ready inputs per unit, the loader's
+group terms and the request word (``79a690b``), which brings those paths
+to 20 cells or fewer at synthesis. That has not been placed.
+
+What was not run or did not pass
+--------------------------------
+
+- No detailed route, extraction, ECO or sign-off of this RTL.
+- The remaining overflow sits in the clock-root column south of the core's
+  centre and east of the last macro column; the ``next_cell_muxes`` slew
+  misses are the table's select nets, as in earlier runs.
