@@ -97,6 +97,14 @@ parasitics):
      - 135,223
      - 139,955
 
+The clock report on the global-route database (``scripts/clock_report.tcl``,
+func, SS) reads ``core_clk`` 311.6 to 418.4 ps with 106.9 ps of skew, the
+OCC at 63.8 ps against its 50, macro leads 36.0 to 58.7 ps, and
+``link_clk`` 260.8 to 407.7 ps with 146.9 ps of skew, OCC 64.4 ps. On the
+placement estimate of the committed flow the OCC read 46.3 and 46.8 ps;
+the report counts the OCC's share from the port, so the port buffer adds
+to it. TT and FF meet the report's limits.
+
 The worst ``core_clk`` paths after the tree stage start at the registered
 neighbour ready of the header check and run about 25 cells through the
 loader of the queues (its group wants, round-robin winner, pick and the new

@@ -11,30 +11,28 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Finished layout of the record-gate copies, RTL 6940e01, fillers left out](runs/route-12.png)
+![Global-route database of the repaired RTL 1dd7568](runs/cts-13.png)
 
-The design is **not signed off**. The RTL of `6940e01` has been taken to
-GDS three times. The latest layout (`runs/route-12.rst`, flow of
-`9b66cf8`) has copies of the release-record clock gates, whose clustering
-had left 311 route violations; its detailed route leaves 9. Extracted, it
-misses setup by 107.1 ps at SS on 62 endpoints after the ECO stage's
-threshold swaps, on nets that synthesis buffered with BUFx2. A whole
-sign-off run on it (`runs/signoff-5.rst`), with the final database cut
-from 415 to 364 MB so that sign-off runs two timing sessions at a time,
-ended in 4 h 34 min with SIGNOFF FAIL, whose one failure is a stale
-pending row for its record check; it wrote `runs/signoff.csv`. Of its
-checks, DRC is clean in the windows the deck ran on, LVS finds two shorts to the supplies, and slack, slew, the clock
-ports' buffers and the clock-pin slew fail.
+The design is **not signed off**. The RTL has been repaired since its last
+layout: a non-posted TLP no longer passes a posted one because of its RO
+bit, a freed ingress entry is requested again in the cycle after its last
+beat, the egress offers a request three cycles after it and keeps the
+phase preference in every cycle, a read waiting behind writes has a stated
+bound, every TLP queued towards a neighbour that leaves is discarded, and
+each OCC switches its mux and test enable only from its own synchronized
+state. Each repair came with a bench check that fails on the RTL before
+it. The Gray counts between `core_clk` and `link_clk` are now bounded by
+941 ps both ways, and the views stage writes an SDC for each mode.
 
-The flow has changed since in the tree stage (`runs/cts-10.rst`,
-`runs/cts-11.rst`) and at global route (`runs/grt-1.rst`). At global route
-the committed flow reads -35.8 ps of setup on `core_clk` (15 endpoints,
--274.7 ps in all) and -4.4 ps on `link_clk`, with hold met at every
-corner, no slew or capacitance miss, no overflow, and every register clock
-pin at most 38.7 ps at TT on the placement estimate. Its detailed route,
-now allowed its default 64 rounds instead of 10, had 1,678 violations
-after 10 rounds, 1,444 of them in one 40 um tile around the OCCs and the
-clock roots, south middle (`runs/route-14.rst`, partial run).
+The last whole sign-off run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of
+the RTL of `6940e01` and the flow of `9b66cf8`; the layout figures in the
+tables below come from that layout unless they name another run. The
+repaired RTL of `1dd7568` (before the last egress and loader changes) was
+laid out to global route (`runs/cts-13.rst`): `core_clk` misses setup by
+114.8 ps there, against 35.8 ps before the repairs, on new loader paths of
+about 25 cells. The RTL has since registered those paths (`79a690b`,
+20 cells or fewer at synthesis); that RTL has not been placed. No layout of
+the repaired RTL has been routed.
 
 Since the first layout, each change traced to a report:
 
@@ -67,19 +65,29 @@ Since the first layout, each change traced to a report:
   behind a buffer of their own (`runs/cts-11.rst`).
 - The final database leaves out the global-route guides, which sign-off's
   memory gate counts (`runs/signoff-5.rst`).
+- A buffer on each of the `core_clk` and `link_clk` ports drives the
+  OCC's mux and the OCC flops' buffer, and the tree's buffers that drive
+  only registers are sized by their load instead of all being BUFx16f
+  (`runs/cts-13.rst`).
 
 ## RTL freeze
 
 The RTL was frozen at `d7a8516`. Later changes each came with the report
-line that asked for it: five timing changes (`e3740f4`, `1322422`, listed
-in `runs/place-9.rst`) and one core reset copy per queue-manager unit
-(`6940e01`, `runs/place-12.rst`). The freeze now stands at `6940e01`; a
-later RTL change needs a reason from a report, a review or a failing test.
+line or failing test that asked for it: five timing changes (`e3740f4`,
+`1322422`, listed in `runs/place-9.rst`), one core reset copy per
+queue-manager unit (`6940e01`, `runs/place-12.rst`), and the repairs
+named above, each with its bench check (the ordering, refill, offer-rate,
+read-wait, absent-neighbour and preferred-offer cases inside the
+`model_cases`, `out_of_order` and `neighbour_reset` runs, and the OCC
+check's sweep of both `scan_en` edges with either branch late), followed
+by the retiming of their loader paths (`79a690b`). The freeze now stands
+at `79a690b`; a later RTL change needs a reason from a report, a review or
+a failing test.
 
 | Item | Value |
 |---|---|
-| Synthesized cells | 135,223 (RTL `6940e01`, synthesis with the table's read multiplexers in a module of their own, flattened after mapping; 130,129 for `1322422` without that module) |
-| Cells after placement | 144,309 (`runs/place-13.rst`) |
+| Synthesized cells | 145,304 (RTL `79a690b`); 139,955 for `1dd7568`, 135,223 for `6940e01` (synthesis with the table's read multiplexers in a module of their own, flattened after mapping) |
+| Cells after placement | 144,309 (RTL `6940e01`, `runs/place-13.rst`) |
 | `PENDING_ENTRIES` | 2 |
 | Die | 328.32 x 164.16 um |
 | Core | 324.00 x 159.84 um, from (2.16, 2.16) um |
@@ -97,34 +105,82 @@ estimates of the routed result.
 | Setup, func and capture, link_clk | 0 ps | placement, calibrated estimate: -103.1 ps in func and capture | `runs/route-11.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | placement: +2,154 ps, +4,654 ps | same |
 | Setup, shift | 0 ps | sign-off: met at SS, TT and FF on the record-gate copies | `runs/signoff-5.rst` |
-| Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20 | `runs/cts-9.rst`; `runs/cts-10.rst` |
-| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10 | `runs/cts-11.rst`; `runs/cts-9.rst` |
+| Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040 (`runs/cts-13.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
+| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
 | Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
 | Global-route overflow, detailed route violations | 0 | record-gate copies: global route 380, detailed route 9 (all on M3, after 10 rounds), all nets routed; committed flow: global route 0 (not yet routed) | `runs/cts-9.rst`; `runs/cts-11.rst` |
 | DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,770 hold cells (placement estimate, record-gate copies); shift mode +9.8 ps at FF after 531 more (`runs/cts-10.rst`); committed flow at global route, func: met at every corner, FF +8.2 ps | `runs/cts-9.rst`; `runs/cts-11.rst` |
-| core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 260.4 to 453.8 ps at SS (TT 204.7 to 365.7) | `make clock-report` on `runs/route-12.rst` |
+| core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 260.4 to 453.8 ps at SS (TT 204.7 to 365.7); tree stage on the placement estimate of `1dd7568`: flops 296.0 to 407.5 ps, and 288.4 to 394.7 ps with one buffer under gates of up to 32 registers (`runs/cts-13.rst`) | `make clock-report` on `runs/route-12.rst` |
 | link_clk insertion | at most 350 ps | routed: 457.4 ps at SS | same |
-| Skew per domain | 80 ps | routed: core_clk 193.4 ps, link_clk 199.1 ps, cfg_clk 42.7 ps at SS; committed tree on the placement estimate core_clk 266.7 to 380.3 ps with 113.6 ps of skew, link_clk up to 372.4 ps with 118.2 ps | same; `runs/cts-11.rst` |
-| OCC share of insertion | 50 ps | routed: core_clk 68.1 ps, link_clk 65.5 ps at SS; committed tree on the placement estimate 46.3 and 46.8 ps | same; `runs/cts-11.rst` |
+| Skew per domain | 80 ps | routed: core_clk 193.4 ps, link_clk 199.1 ps, cfg_clk 42.7 ps at SS; committed tree on the placement estimate core_clk 266.7 to 380.3 ps with 113.6 ps of skew, link_clk up to 372.4 ps with 118.2 ps; repaired RTL at global route core_clk 106.9 ps, link_clk 146.9 ps (`runs/cts-13.rst`) | same; `runs/cts-11.rst` |
+| OCC share of insertion | 50 ps | routed: core_clk 68.1 ps, link_clk 65.5 ps at SS; committed tree on the placement estimate 46.3 and 46.8 ps; repaired RTL with the port buffers, global-route parasitics: 63.8 and 64.4 ps | same; `runs/cts-11.rst`; `runs/cts-13.rst` |
 | Clock-pin slew at TT | 60 ps | routed record-gate copies: 201.9 ps, 6,375 of 33,598 pins over; committed tree on the placement estimate 38.7 ps, none over | `runs/signoff-5.rst`; `runs/cts-11.rst` |
 | SRAM clock pins ahead of their flops | 40 to 60 ps | routed: core_clk 54.4 to 83.4 ps, link_clk 53.9 to 79.6 ps at SS | same |
 | SLVT share | at most 35 % | 16.9 % of 156,325 instances in the final netlist | `make check-slvt` in `make signoff`, `runs/signoff-5.rst` |
 | Static IR drop per rail | 3 % | sign-off: VDD 1.40 % (9.8 mV), VSS 1.17 % (8.2 mV) on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-5.rst` |
-| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `6940e01` |
-| Receive throughput | at least 0.93 beats per core cycle | 0.9400 | bench `workload`, `6940e01` |
-| Transmit throughput | at least 0.93 beats per core cycle | 0.9987 | bench `workload`, `6940e01` |
-| OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass on the final netlist (OCC cone of 81 cells simulated) | `make check-own` in `make signoff`, `runs/signoff-5.rst` |
+| Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `79a690b` |
+| Receive throughput | at least 0.93 beats per core cycle | 0.9402, on 512-byte writes sent in order within the receive credits (0.9168 on the RTL before the refill repair) | bench `workload`, `79a690b` |
+| Transmit throughput | at least 0.93 beats per core cycle | 0.9991 | bench `workload`, `79a690b` |
+| OCC: two pulses per capture, none at scan_en edges | pass | pass on the synthesized netlist of `79a690b`: 4,705 captures with both `scan_en` edges swept over a period in 1 ps steps and either branch 25 or 300 ps late (OCC cone of 53 cells); the final netlist of `6940e01` passed the earlier check without the sweep | `make check-occ`; `runs/signoff-5.rst` |
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
 | Bench, coverage, mutants | pass | pass: 12 runs; lines 98.8 %, branches 98.1 %; mutants 26 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `818676f` |
 | Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
-| Instances | about 48,000 planned | 135,223 at `PENDING_ENTRIES` = 2 | synthesis of `6940e01`; choice in `runs/synth-size.rst` |
+| Instances | about 48,000 planned | 145,304 at `PENDING_ENTRIES` = 2 | synthesis of `79a690b`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
+- The repaired RTL has not been routed. Its first layout (RTL `1dd7568`,
+  `runs/cts-13.rst`) reached global route with `core_clk` at -114.8 ps
+  after the repair on the global routes (-8.56 ns on 429 endpoints),
+  `link_clk` +4.3 ps, hold met at every corner, an overflow of 17 and
+  slew misses of up to 512.1 ps on the next-cell table's multiplexer
+  inputs; it was stopped before detailed route. The retiming of its loader
+  paths (`79a690b`) is measured at synthesis only. Two paths it leaves are
+  deep or weak at synthesis: `tlp_queues.pop_hdr` through the link-row
+  read and stamp select to the head-order compare (24 cells, +243.9 ps
+  unplaced), and the enqueue stamp into the 128 link rows, which ABC drives
+  from one INVx1 with 130 loads (-173.2 ps unplaced), left to the repair
+  at placement.
+- The detailed route of the committed flow before these changes left
+  1,444 of its 1,678 violations after ten rounds in the 40 um tile of the
+  release-record gates (`runs/route-14.rst`). The tree stage now sizes the
+  leaf buffers by load and gives gates of up to 32 registers inside 80 um
+  one buffer (`runs/cts-13.rst`); whether that clears the tile is known
+  only after a detailed route.
+- Weaknesses found while repairing the RTL, not mended:
+  - The read-wait rule of the queues looks at the class of the TLP in an
+    entry, not of the TLP staged behind it, so a staged non-posted TLP
+    counts as draining; the bench passes either way, and the wait can be
+    longer than the stated bound in that case, never unbounded.
+  - The 8-bit queue stamps can wrap while a non-posted head waits in the
+    one case that the bound excludes (the other entries all hold
+    non-posted TLPs) and 128 or more younger writes pass it; the wait then
+    exceeds the bound by up to about 128 TLPs. The RTL before the repairs
+    had the same wrap.
+  - While the queues of an absent neighbour are discarded, loads for the
+    other neighbours can fall to about one every two cycles.
+  - A tag whose entry holds a non-posted TLP waiting for its offer is
+    refilled only after that offer.
+  - The bench's neighbour model marks an entry that it accepts as sent in
+    its decision cycle, earlier than the interface's rule, so the bench
+    would not catch an egress that relied on an early accept.
+- The OCC switch needs `scan_clk` low for 5 ns after each `scan_en` edge
+  and `core_clk` and `link_clk` running while `scan_en` changes
+  (*Integration notes*); its two branches may differ by up to one cycle of
+  the OCC's clock. Pulses at power-on and at a `test_mode` edge are not
+  checked. In shift the gate's test enable is left free for timing, so
+  shift-mode timing now reaches registers that it did not before, not yet
+  seen at sign-off.
+- The SDC views of the three modes have been written and read back in
+  OpenSTA from the synthesized netlist and the placed database only, not
+  from a routed layout. One SPEF serves every corner, because the kit's
+  extraction rules have one RC corner.
+- The twelve bench runs take 63 s against the tool's aim of 40 s, which
+  slows the gate-level bench and the mutants.
 - Sign-off: the whole run on the record-gate copies (`runs/signoff-5.rst`)
   ended with SIGNOFF FAIL in 4 h 34 min: the pending row for the record
   check stood for the earlier run and covered nothing, and is removed.
@@ -172,10 +228,9 @@ estimates of the routed result.
   had stopped after 10 rounds; it now runs to 64, not yet run. A stage
   that let the router run on over the routed database stopped with
   DRT-1231 (a pin without an access point) in its first round.
-- Electrical: sign-off wants a buffer on the `core_clk` and `link_clk`
-  ports. A trial moved the port budgets' reference and was not adopted
-  (`runs/cts-10.rst`). The OCC flops now hang on a buffer, which clears
-  the `tree` items of the clocks check on the estimate, not the ports'.
+- Electrical: sign-off wanted a buffer on the `core_clk` and `link_clk`
+  ports. One now stands on each (`runs/cts-13.rst`), not yet seen at
+  sign-off.
 - The grid (M7 straps, denser M8 mesh, four bump rows) meets the static
   drop bar at sign-off (VDD 1.40 %, VSS 1.17 %). It departs from the plan's
   grid (straps on M5 and M6 only) and takes about a tenth of the M7 tracks;
