@@ -58,6 +58,41 @@ not clear: at this run's tree stage they read 98 % and 96 % with 102 and
 more than 40 um and keep a tree builder's tree of three BUFx16f (root and
 two leaves, only the leaves now smaller).
 
+A gate of up to 32 registers inside 80 um now drives one buffer at their
+centre, sized by load, instead of a tree builder's tree (committed in
+``196c920``). Trials of it on this run's placement, tree stage only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at the tree stage
+     - This run
+     - One buffer, up to 40 um
+     - One buffer, up to 80 um
+   * - gates with one buffer / nets for the tree builder
+     - 0 / 1,018
+     - 209 / 809
+     - 724 / 294
+   * - ``core_clk`` flops
+     - 296.0 to 407.5 ps
+     - 297.4 to 406.8 ps
+     - 288.4 to 394.7 ps
+   * - tree builder's buffers
+     - 4,474
+     - 3,551
+     - 1,934
+   * - the two hot bins: use / clock cells
+     - 98 % / 102, 96 % / 128
+     - 98 % / 98, 95 % / 130
+     - 91 % / 76, 84 % / 89
+   * - ``core_clk`` setup after the stage's repair
+     - -207.9 ps, -30.56 ns on 1,040
+     - -196.6 ps, -31.11 ns on 1,051
+     - -197.4 ps, -28.08 ns on 954
+
+The bins still hold the 79 record gates and their enable logic; a
+detailed route is the only judge of whether this is enough.
+
 Results
 -------
 
