@@ -93,6 +93,23 @@ centre, sized by load, instead of a tree builder's tree (committed in
 The bins still hold the 79 record gates and their enable logic; a
 detailed route is the only judge of whether this is enough.
 
+The retimed RTL
+---------------
+
+The RTL of ``79a690b`` (loader paths registered, the egress's three
+registered candidates) went through the committed flow of ``196c920``
+from an empty folder at 8 threads, as far as the tree stage when this
+record was written. After the tree stage's repair it reads ``core_clk``
+-85.2 ps, -4.76 ns on 311 endpoints, and ``link_clk`` -23.7 ps on one,
+against -207.9 ps on 1,040 for ``1dd7568`` and -80.7 ps on 378 for the
+RTL before the repairs. Synthesis gives 145,304 cells. The ``core_clk``
+flops arrive at 310.5 to 411.2 ps; 700 gates drive one buffer and 315 of
+the tree builder's leaves became BUFx4. The record gates now sit further
+east: the densest bin, x 200 to 210 um, y 20 to 30 um, is at 96 % with 73
+record gates and 45 of their one-buffer drivers, whose registers' centres
+fall among the gates. Global placement packs the 128 record gates
+together; spreading them, by copies or by padding, is the next step.
+
 Results
 -------
 

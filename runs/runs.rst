@@ -629,3 +629,13 @@ and DRC need routing.
      - 
      - 139,955 synthesized
      - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*
+   * - retimed RTL, one buffer under gates of up to 32 registers
+     - ``79a690b``
+     - tree stage (global route running when recorded)
+     - -85.2 tree stage
+     - -4,760
+     - 
+     - 
+     - 
+     - 145,304 synthesized
+     - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*
