@@ -2410,6 +2410,46 @@ module delphos_vca_tb;
     end
   endtask
 
+  // Stage 0 of neighbour 0 and stage 0 of neighbour 3, both on VC 1, read their
+  // first beats from bank 1 in turn with the other stages. Backlogs towards the
+  // two neighbours fill their entries and stages and are let go together, with
+  // one or two beats per TLP so that the first cells fall in either bank. The
+  // eight TLPs of a round take all posted header credits of VC 1.
+  task automatic case_read_ahead_pair();
+    int pair [2] = '{0, 3};
+    link.gen_on = 1'b0;
+    wait_rx_delivered("before read-ahead pair", 10000);
+    for (int round = 0; round < 4; round++) begin
+      int ids [$];
+      foreach (pair[k])
+        nb_offer_on[pair[k]] = 1'b0;
+      for (int i = 0; i < 2 * PENDING_ENTRIES; i++)
+        foreach (pair[k]) begin
+          ids.push_back(make_rx_beats(slice_of(pair[k]), 1, CLASS_P, 1, 1 + (i + round) % 2));
+          link.push_tlp(ids[$]);
+        end
+      wait_link_idle(4000);
+      cycles(60);
+      foreach (pair[k])
+        nb_offer_on[pair[k]] = 1'b1;
+      foreach (ids[i])
+        wait_delivered(ids[i], 1000);
+    end
+
+    // bursts to both neighbours, with VC 0 of neighbour 0 among them
+    link.gen_dest_mask = 5'(1 << slice_of(0)) | 5'(1 << slice_of(3));
+    link.gen_weight = '{'{20, 0, 0}, '{40, 0, 0}};
+    link.gen_size = SIZE_MIX;
+    link.gen_gap_pct = 0;
+    for (int burst = 0; burst < 4; burst++) begin
+      link.gen_on = 1'b1;
+      cycles(2500);
+      link.gen_on = 1'b0;
+      wait_rx_delivered($sformatf("read-ahead pair burst %0d", burst), 4000);
+    end
+    link.gen_dest_mask = 5'b11111;
+  endtask
+
   // each of the cases above alone
   task automatic test_single_case(string name);
     generous_partner();
@@ -2422,6 +2462,7 @@ module delphos_vca_tb;
       "offer_rate": case_offer_rate();
       "preferred_offers": case_preferred_offers();
       "read_starvation": case_read_starvation();
+      "read_ahead_pair": case_read_ahead_pair();
       default: case_absent_discard();
     endcase
     finish_test();
@@ -2443,12 +2484,13 @@ module delphos_vca_tb;
     case_offer_rate();
     case_ordering_ro();
     case_preferred_offers();
+    case_read_ahead_pair();
     finish_test();
   endtask
 
   function automatic bit single_case(string name);
     return name == "ordering_ro" || name == "refill_rate" || name == "offer_rate" || name == "preferred_offers" ||
-           name == "read_starvation" || name == "absent_discard";
+           name == "read_starvation" || name == "absent_discard" || name == "read_ahead_pair";
   endfunction
 
   // one process per test keeps each one small for the compiler
