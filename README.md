@@ -268,6 +268,27 @@ estimates of the routed result.
     A TLP cut by a `link_clk` reset keeps its number for reuse, and a
     `link_clk` reset during a `core_clk` reset is a joint reset, so such
     TLPs cannot pile up and run the list empty either.
+- The draw at `196c920` has two more survivors, 11 of all modules and 107
+  of the control set, so it reads 25 of 30 and 19 of 20. Mutant 11 (grant 2
+  of the bank-1 read-ahead arbiter taking request 14 as ahead of it) makes
+  stage 0 of neighbour 0 on VC 1 and stage 0 of neighbour 3 on VC 1 block
+  each other once both wait for bank 1 while the last grant went to entry
+  0, 1, 14 or 15. Every later bank-1 read of entries 2 to 15 then waits for
+  ever. The `model_cases` run now lets backlogs towards both neighbours on
+  VC 1 go together and streams four bursts to them, and it hangs the mutant
+  with bench seeds 2 to 7 but not with seed 1, which sign-off uses, so 11
+  still survives there. Mutant 107 is argued, not proved:
+  - 107 (the head order of group 7, neighbour 3 on VC 1, taking the posted
+    head as older than the completion head in the cycle after a drain
+    takes a TLP) never lets a completion pass an older posted TLP. It can
+    only load a younger posted TLP ahead of an older completion, which the
+    ordering table allows (*Delphos-VCA interface*, section Ordering). Where
+    a waiting non-posted head also holds the posted head back, the group
+    loads nothing in that cycle and the completion is loaded in the next
+    one, because a drain takes at most every other cycle. The order and
+    cycle of requests on `xbar_req_out` can therefore change, but no rule
+    of the interface fixes them, so only a check of the loader's own choice
+    would catch it.
 - Back-to-back transfer from one ingress and VC at 2 entries needs TLPs of 6
   beats, one more than the plan expected (`doc/spec.rst`, Throughput).
 - `.ci/run` takes 30 minutes against the 20-minute aim, and took 37 when
