@@ -2412,28 +2412,43 @@ module delphos_vca_tb;
 
   // Stage 0 of neighbour 0 and stage 0 of neighbour 3, both on VC 1, read their
   // first beats from bank 1 in turn with the other stages. Backlogs towards the
-  // two neighbours fill their entries and stages and are let go together, with
-  // one or two beats per TLP so that the first cells fall in either bank. The
-  // eight TLPs of a round take all posted header credits of VC 1.
+  // two neighbours fill their entries and stages and are let go one neighbour
+  // ahead of the other by 0 to 7 cycles, either way round. The entry and stage
+  // TLPs of each neighbour take one or two beats, giving 16 length patterns.
+  // Offers are accepted one per cycle, so the two stages only wait together when
+  // a stream read or the cycle a bank sits out holds the first one back. Some
+  // round of the sweep does that on every bench seed tried. The eight TLPs of a
+  // round take all posted header credits of VC 1.
   task automatic case_read_ahead_pair();
     int pair [2] = '{0, 3};
     link.gen_on = 1'b0;
     wait_rx_delivered("before read-ahead pair", 10000);
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 256; round++) begin
+      int lengths = round / 16;
+      int first = (round / 8) % 2;
+      int lead = round % 8;
       int ids [$];
       foreach (pair[k])
         nb_offer_on[pair[k]] = 1'b0;
       for (int i = 0; i < 2 * PENDING_ENTRIES; i++)
         foreach (pair[k]) begin
-          ids.push_back(make_rx_beats(slice_of(pair[k]), 1, CLASS_P, 1, 1 + (i + round) % 2));
+          int beats = 1 + ((lengths >> (k + (i < PENDING_ENTRIES ? 0 : 2))) & 1);
+          ids.push_back(make_rx_beats(slice_of(pair[k]), 1, CLASS_P, beats, beats));
           link.push_tlp(ids[$]);
         end
       wait_link_idle(4000);
-      cycles(60);
-      foreach (pair[k])
-        nb_offer_on[pair[k]] = 1'b1;
+      cycles(40);
+
+      nb_offer_on[pair[first]] = 1'b1;
+      cycles(lead);
+      nb_offer_on[pair[1 - first]] = 1'b1;
       foreach (ids[i])
-        wait_delivered(ids[i], 1000);
+        wait_delivered(ids[i], 300);
+      if (count_waiting(RX_ORIGIN) != 0) begin
+        fail($sformatf("read-ahead pair: round %0d (lengths %0d, neighbour %0d ahead by %0d cycles) left TLPs undelivered",
+                       round, lengths, pair[first], lead));
+        return;
+      end
     end
 
     // bursts to both neighbours, with VC 0 of neighbour 0 among them
