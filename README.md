@@ -117,7 +117,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges, 20 patterns | pass | pass on the final netlist (OCC cone of 81 cells simulated) | `make check-own` in `make signoff`, `runs/signoff-5.rst` |
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
-| Bench, coverage, mutants | pass | pass: 12 runs; lines 98.8 %, branches 98.1 %; mutants 26 of 30 and 20 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `818676f` |
+| Bench, coverage, mutants | pass | pass: 12 runs; lines 98.9 %, branches 98.2 %; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `6abe058` |
 | Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
@@ -274,10 +274,20 @@ estimates of the routed result.
   stage 0 of neighbour 0 on VC 1 and stage 0 of neighbour 3 on VC 1 block
   each other once both wait for bank 1 while the last grant went to entry
   0, 1, 14 or 15. Every later bank-1 read of entries 2 to 15 then waits for
-  ever. The `model_cases` run now lets backlogs towards both neighbours on
-  VC 1 go together and streams four bursts to them, and it hangs the mutant
-  with bench seeds 2 to 7 but not with seed 1, which sign-off uses, so 11
-  still survives there. Mutant 107 is argued, not proved:
+  ever. The sender decides one TLP at a time, so the two stages never
+  become eligible in the same cycle. They only wait together when the
+  first one is held back for a cycle by a stream read of bank 1 or by the
+  cycle the bank sits out after a grant. The
+  `model_cases` run therefore sweeps 256 rounds of backlogs towards both
+  neighbours on VC 1, with one neighbour let go 0 to 7 cycles ahead of the
+  other, either way round, and one- or two-beat TLPs in 16 patterns. Each
+  round must deliver its eight TLPs within 300 cycles. The mutant hangs
+  round 25, 33 or 89 on bench seeds 1 to 5 and the design passes. The run
+  now simulates 51 us instead of 33 us, and the twelve runs take 63 s
+  together against the aim of 40 s. At `6abe058` the draw reads 26 of 30 and 19 of 20. Its
+  survivors 16 and 22 are the faults argued above as 15 (the clock of
+  next-cell entry 76) and 21 (the free header list's first pop), and 25
+  and 30 are unchanged. Mutant 107 is argued, not proved:
   - 107 (the head order of group 7, neighbour 3 on VC 1, taking the posted
     head as older than the completion head in the cycle after a drain
     takes a TLP) never lets a completion pass an older posted TLP. It can
