@@ -98,8 +98,7 @@ The retimed RTL
 
 The RTL of ``79a690b`` (loader paths registered, the egress's three
 registered candidates) went through the committed flow of ``196c920``
-from an empty folder at 8 threads, as far as the tree stage when this
-record was written. After the tree stage's repair it reads ``core_clk``
+from an empty folder at 8 threads, to global route. After the tree stage's repair it reads ``core_clk``
 -85.2 ps, -4.76 ns on 311 endpoints, and ``link_clk`` -23.7 ps on one,
 against -207.9 ps on 1,040 for ``1dd7568`` and -80.7 ps on 378 for the
 RTL before the repairs. Synthesis gives 145,304 cells. The ``core_clk``
@@ -109,6 +108,14 @@ east: the densest bin, x 200 to 210 um, y 20 to 30 um, is at 96 % with 73
 record gates and 45 of their one-buffer drivers, whose registers' centres
 fall among the gates. Global placement packs the 128 record gates
 together; spreading them, by copies or by padding, is the next step.
+
+At global route, with the repair on the global routes: ``core_clk``
+-53.5 ps, -1.15 ns on 47 endpoints (-78.1 ps on 79 before that repair),
+``link_clk`` +21.2 ps, hold met at SS, TT and FF (FF +9.0 ps), overflow
+467 on the first route and 1 after the repair, and five pins over the
+slew limit, worst 409.7 ps against 320 on a repair buffer's input. The
+committed flow on the RTL before the repairs read -35.8 ps on 15
+endpoints there. Detailed route was not started in this session.
 
 Results
 -------

@@ -631,11 +631,11 @@ and DRC need routing.
      - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*
    * - retimed RTL, one buffer under gates of up to 32 registers
      - ``79a690b``
-     - tree stage (global route running when recorded)
-     - -85.2 tree stage
-     - -4,760
-     - 
-     - 
+     - global route (not routed)
+     - -53.5 global route
+     - -1,149
+     - FF +9.0
+     - 467 first route, 1 after repair
      - 
      - 145,304 synthesized
      - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*

@@ -31,8 +31,8 @@ repaired RTL of `1dd7568` (before the last egress and loader changes) was
 laid out to global route (`runs/cts-13.rst`): `core_clk` misses setup by
 114.8 ps there, against 35.8 ps before the repairs, on new loader paths of
 about 25 cells. The RTL has since registered those paths (`79a690b`,
-20 cells or fewer at synthesis): its tree stage reads -85.2 ps on 311
-endpoints. No layout of the repaired RTL has been routed.
+20 cells or fewer at synthesis): at global route it reads -53.5 ps on
+47 endpoints. No layout of the repaired RTL has been routed.
 
 Since the first layout, each change traced to a report:
 
@@ -106,7 +106,7 @@ estimates of the routed result.
 | Setup, func cfg_clk, capture scan_clk | 0 ps | placement: +2,154 ps, +4,654 ps | same |
 | Setup, shift | 0 ps | sign-off: met at SS, TT and FF on the record-gate copies | `runs/signoff-5.rst` |
 | Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
-| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
+| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps; retimed RTL `79a690b`: core_clk -53.5 ps on 47 (-1.15 ns), link_clk +21.2 ps, hold met at every corner | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
 | Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
 | Global-route overflow, detailed route violations | 0 | record-gate copies: global route 380, detailed route 9 (all on M3, after 10 rounds), all nets routed; committed flow: global route 0 (not yet routed) | `runs/cts-9.rst`; `runs/cts-11.rst` |
 | DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
@@ -140,8 +140,10 @@ estimates of the routed result.
   slew misses of up to 512.1 ps on the next-cell table's multiplexer
   inputs; it was stopped before detailed route. The retiming of its loader
   paths (`79a690b`) brings the tree stage back to -85.2 ps on 311
-  endpoints (-4.76 ns; it was -207.9 ps on 1,040), and that layout was at
-  global route when this was written (`runs/cts-13.rst`). Two paths it leaves are
+  endpoints (-4.76 ns; it was -207.9 ps on 1,040), and global route to
+  -53.5 ps on 47 endpoints (-1.15 ns), `link_clk` +21.2 ps, hold met at
+  every corner, overflow 1 and five slew misses up to 409.7 ps
+  (`runs/cts-13.rst`); it has not been routed. Two paths it leaves are
   deep or weak at synthesis: `tlp_queues.pop_hdr` through the link-row
   read and stamp select to the head-order compare (24 cells, +243.9 ps
   unplaced), and the enqueue stamp into the 128 link rows, which ABC drives
