@@ -399,6 +399,7 @@ foreach inst [$block getInsts] {
   dict incr counts $master
 }
 puts "leaf buffers by load: $counts"
+source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 
 # OCC flops

@@ -78,6 +78,7 @@ proc repair_on_routes {body} {
     }
   }
   puts "legalising with [llength $locked] cells locked"
+  source [file join [file dirname [info script]] clock_padding.tcl]
   if {[catch detailed_placement]} {
     detailed_placement -max_displacement {2000 400}
   }
