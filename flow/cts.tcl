@@ -399,6 +399,91 @@ foreach inst [$block getInsts] {
   dict incr counts $master
 }
 puts "leaf buffers by load: $counts"
+
+# clock cells per 10 um
+# The 128 release-record gates, their copies, their one-buffer drivers and
+# tree buffers all stand at the centre of their bit-sliced registers, up to
+# 150 clock cells in one 10 um bin, where the detailed route still had 850
+# violations after 13 rounds. A bin keeps at most 32 clock cells, and the
+# rest move to the nearest bins with room before legalization.
+set spread_limit 32
+set spread_bin [expr {10 * $dbu}]
+set columns [expr {[$core_box dx] / $spread_bin}]
+set rows [expr {[$core_box dy] / $spread_bin}]
+set clock_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match *_local $name] || [string match clkbuf_* $name]} {
+    lappend clock_cells [list $name $inst]
+  }
+}
+array unset clock_bins
+foreach entry [lsort -index 0 $clock_cells] {
+  set inst [lindex $entry 1]
+  lassign [$inst getLocation] x y
+  set column [expr {min($columns, max(0, ($x - [$core_box xMin]) / $spread_bin))}]
+  set row [expr {min($rows, max(0, ($y - [$core_box yMin]) / $spread_bin))}]
+  lappend clock_bins($column,$row) $inst
+}
+# bins over a macro take none
+array unset macro_bins
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  for {set c 0} {$c <= $columns} {incr c} {
+    for {set r 0} {$r <= $rows} {incr r} {
+      set x [expr {[$core_box xMin] + ($c + 0.5) * $spread_bin}]
+      set y [expr {[$core_box yMin] + ($r + 0.5) * $spread_bin}]
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set macro_bins($c,$r) 1
+      }
+    }
+  }
+}
+set moved 0
+set longest 0.0
+foreach key [lsort [array names clock_bins]] {
+  if {[llength $clock_bins($key)] <= $spread_limit} continue
+  lassign [split $key ,] column row
+  set extra [lrange $clock_bins($key) $spread_limit end]
+  set clock_bins($key) [lrange $clock_bins($key) 0 [expr {$spread_limit - 1}]]
+  foreach inst $extra {
+    set target ""
+    for {set ring 1} {$ring <= 8 && $target eq ""} {incr ring} {
+      set best ""
+      for {set dx -$ring} {$dx <= $ring} {incr dx} {
+        for {set dy -$ring} {$dy <= $ring} {incr dy} {
+          if {max(abs($dx), abs($dy)) != $ring} continue
+          set c [expr {$column + $dx}]
+          set r [expr {$row + $dy}]
+          if {$c < 0 || $r < 0 || $c > $columns || $r > $rows || [info exists macro_bins($c,$r)]} continue
+          set count [expr {[info exists clock_bins($c,$r)] ? [llength $clock_bins($c,$r)] : 0}]
+          if {$count >= $spread_limit} continue
+          if {$best eq "" || $count < [lindex $best 2]} {
+            set best [list $c $r $count]
+          }
+        }
+      }
+      if {$best ne ""} {
+        set target $best
+      }
+    }
+    if {$target eq ""} {
+      error "no bin with room for [$inst getName] within 80 um"
+    }
+    lassign $target c r
+    lassign [$inst getLocation] x y
+    set width [[$inst getBBox] getDX]
+    set height [[$inst getBBox] getDY]
+    set new_x [expr {min([$core_box xMax] - $width, max([$core_box xMin], $x + ($c - $column) * $spread_bin))}]
+    set new_y [expr {min([$core_box yMax] - $height, max([$core_box yMin], $y + ($r - $row) * $spread_bin))}]
+    $inst setLocation $new_x $new_y
+    lappend clock_bins($c,$r) $inst
+    set longest [expr {max($longest, hypot($new_x - $x, $new_y - $y) / $dbu)}]
+    incr moved
+  }
+}
+puts [format "clock cells moved out of full bins: %d, up to %.1f um" $moved $longest]
 source [file join [file dirname [info script]] clock_padding.tcl]
 detailed_placement
 
