@@ -639,3 +639,33 @@ and DRC need routing.
      - 
      - 145,304 synthesized
      - *Clock port buffers, leaf buffers by load and the repaired RTL at global route*
+   * - committed tree stage, detailed route
+     - ``79a690b``
+     - detailed route, stopped after round 13
+     - -53.5 global route
+     - -1,149
+     - FF +9.0
+     - 467 first route, 1 after repair
+     - 854 (round 13)
+     - 145,304 synthesized
+     - *Detailed route of the retimed RTL and the release-record clock cells*
+   * - padding beside clock gates and one-buffer drivers
+     - ``79a690b``
+     - detailed route, stopped after round 5
+     - -210.7 global route
+     - -4,652
+     - met
+     - 0 first route, 35 after repair
+     - 6,959 (round 5)
+     - 145,304 synthesized
+     - *Detailed route of the retimed RTL and the release-record clock cells*
+   * - clock cells moved out of full 10 um bins
+     - ``79a690b``
+     - detailed route, round 22 running
+     - -50.3 global route
+     - -1,052
+     - FF +8.3
+     - 1 after repair
+     - 196 (round 22)
+     - 145,304 synthesized
+     - *Detailed route of the retimed RTL and the release-record clock cells*

@@ -32,7 +32,7 @@ laid out to global route (`runs/cts-13.rst`): `core_clk` misses setup by
 114.8 ps there, against 35.8 ps before the repairs, on new loader paths of
 about 25 cells. The RTL has since registered those paths (`79a690b`,
 20 cells or fewer at synthesis): at global route it reads -53.5 ps on
-47 endpoints. No layout of the repaired RTL has been routed.
+47 endpoints. No layout of the repaired RTL has finished detailed route (`runs/route-15.rst`).
 
 Since the first layout, each change traced to a report:
 
@@ -149,12 +149,18 @@ estimates of the routed result.
   unplaced), and the enqueue stamp into the 128 link rows, which ABC drives
   from one INVx1 with 130 loads (-173.2 ps unplaced), left to the repair
   at placement.
-- The detailed route of the committed flow before these changes left
-  1,444 of its 1,678 violations after ten rounds in the 40 um tile of the
-  release-record gates (`runs/route-14.rst`). The tree stage now sizes the
-  leaf buffers by load and gives gates of up to 32 registers inside 80 um
-  one buffer (`runs/cts-13.rst`); whether that clears the tile is known
-  only after a detailed route.
+- Detailed route of the retimed RTL (`runs/route-15.rst`). With the tree
+  stage of `8d73ef5` the router stopped converging at 854 violations in
+  round 13, nearly all in two 40 um tiles over the release-record array,
+  where every record's clock gate, gate copy and one-buffer driver stood
+  at one centroid. The tree stage now pads clock cells and moves those
+  of any 10 um bin beyond 32 into the nearest bins with room (`f582feb`):
+  global route reads `core_clk` -50.3 ps on 65 endpoints, `link_clk`
+  +29.7 ps, hold met at every corner, and the detailed route reached 196
+  violations in round 22, 188 of them in the same tiles, and had not
+  ended. The early load in those tiles is nearly unchanged, so the record
+  array's own density (bit-sliced flops, read multiplexers and write
+  fan-out) is the next cause to treat.
 - Weaknesses found while repairing the RTL, not mended:
   - The read-wait rule of the queues looks at the class of the TLP in an
     entry, not of the TLP staged behind it, so a staged non-posted TLP
