@@ -6,6 +6,7 @@ SLVT_DESIGN ?= $(BUILD)/1_synth.v
 
 .PHONY: check-own check-occ check-occ-rtl check-scan check-reset check-slvt bench-entries
 .PHONY: check-own-bad check-occ-bad check-scan-bad check-reset-bad check-slvt-bad check-scan-toy check-swaps-toy check-sdc-views-bad
+.PHONY: check-comb-order check-comb-order-bad
 
 # every check runs, and any failure fails the target
 check-own:
@@ -18,6 +19,11 @@ check-own:
 
 check-occ:
 	@scripts/occ_check.sh $(OCC_NETLIST) $(CHECKS)/occ
+
+# reads in combinational blocks ahead of the block's own write; it reads the
+# RTL alone, so it stays out of check-own, whose checks need a netlist
+check-comb-order:
+	@python3 scripts/comb_order_check.py --design design.json
 
 # the same bench on the clock and reset block's RTL, flattened by yosys
 check-occ-rtl:
@@ -91,6 +97,11 @@ check-reset-bad:
 check-slvt-bad:
 	@mkdir -p $(CHECKS)/slvt-bad
 	$(call expect_failure,scripts/slvt_check.sh tests/cases/slvt_heavy.v $(CHECKS)/slvt-bad,$(CHECKS)/slvt-bad,SLVT share 50.0%)
+
+# an entry's resolve flag read for every entry inside the loop that assigns it
+check-comb-order-bad:
+	@mkdir -p $(CHECKS)/comb-order-bad
+	$(call expect_failure,python3 scripts/comb_order_check.py tests/cases/comb_order_bad.sv,$(CHECKS)/comb-order-bad,resolving: resolving.j. is read before a later iteration of the loop over e)
 
 # the ECO stage's threshold swaps on a toy: hold repaired, and a swap to
 # another outline refused

@@ -164,6 +164,11 @@ module mirror_queue #(
   logic         incoming_pick_granted;
 
   always_comb begin
+    // every entry's resolve flag first: the loop below reads it for all entries
+    for (int e = 0; e < E; e++) begin
+      resolving[e] = resolve && (resolve_tag == 2'(e));
+    end
+
     for (int e = 0; e < E; e++) begin
       logic [3:0] header;
       logic [3:0] header_back;
@@ -172,8 +177,6 @@ module mirror_queue #(
       logic [1:0] uncounted;
       logic       match_now;
       logic       match_prev;
-
-      resolving[e] = resolve && (resolve_tag == 2'(e));
 
       match_now = ((class_code[e] == 2'd0) && grant_class_now[0])
                 || ((class_code[e] == 2'd1) && grant_class_now[1])
