@@ -430,11 +430,15 @@ neighbour and VC leave in the order in which their entries were filled, so
 the egress, which keeps a mirror of each entry from the request, sees the
 same age order as the ingress.
 
-A non-posted TLP never takes the last free entry of its neighbour and VC.
+A non-posted TLP takes the last free entry of its neighbour and VC only
+while another of their entries holds an accepted TLP that is being sent.
 Unless the other ``PENDING_ENTRIES - 1`` entries all hold non-posted TLPs,
 no younger TLP of the same neighbour and VC takes an entry ahead of a
 non-posted TLP waiting at the head of its queue, which therefore waits for
-at most two entries to be freed once no older TLP is queued.
+at most two entries to be freed once no older TLP is queued. An entry whose
+non-posted TLP has already been accepted still counts as non-posted until
+its next TLP is requested, so one younger TLP can pass the waiting one for
+each such entry, and the bound grows by one entry for each.
 
 Offer and acceptance
 ~~~~~~~~~~~~~~~~~~~~
@@ -530,8 +534,8 @@ The later TLP (row) may pass the earlier one (column) as follows.
 A non-posted TLP never passes a posted one, whatever its ro bit. The queue
 manager issues requests in an order that keeps these rules, and the ingress
 accepts offers under them. Because a posted TLP may pass any
-non-posted one and a non-posted TLP never takes the last entry, posted
-requests and completions cannot be blocked behind non-posted ones.
+non-posted one and a non-posted TLP leaves another entry free or sending,
+posted requests and completions cannot be blocked behind non-posted ones.
 
 The egress offers the oldest entry that the rules and the credits allow,
 but its credit check lags the pools. For an offer in cycle 0 the check is

@@ -162,10 +162,10 @@ estimates of the routed result.
   array's own density (bit-sliced flops, read multiplexers and write
   fan-out) is the next cause to treat.
 - Weaknesses found while repairing the RTL, not mended:
-  - The read-wait rule of the queues looks at the class of the TLP in an
-    entry, not of the TLP staged behind it, so a staged non-posted TLP
-    counts as draining; the bench passes either way, and the wait can be
-    longer than the stated bound in that case, never unbounded.
+  - The read-wait rule of the queues still counts an entry as non-posted
+    after its read has been accepted, so younger TLPs can pass a waiting
+    read (*Delphos-VCA interface*, section Ingress entries). The bench does
+    not flag it.
   - The 8-bit queue stamps can wrap while a non-posted head waits in the
     one case that the bound excludes (the other entries all hold
     non-posted TLPs) and 128 or more younger writes pass it; the wait then
@@ -387,7 +387,7 @@ the ASAP7 platform in `$FLOW_HOME/platforms/asap7`, read in place.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the test command: the threshold-swap toy, lock, design, bench, coverage and mutants, the flow through global placement, and the early sign-off check and the floorplan check on the legalized copy of the globally placed database |
+| `.ci/run` | the test command: the threshold-swap toy, the combinational-order check and its bad case, lock, design, bench, coverage and mutants, the flow through global placement, and the early sign-off check and the floorplan check on the legalized copy of the globally placed database |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | the flow stages, each writing its database under `build/`. `make gpl` runs global placement, the scan chains and the port buffers (`flow/global_place.tcl`, `3_1_gpl.odb`) and reports their timing in func and capture, and it writes a legalized copy for the checks (`3_1_gpl_legal.odb`). `make place` repairs `3_1_gpl.odb` and legalizes it into `3_place.odb` |
 | `make cts grt route eco finish gds views` | the stages after placement (`flow/backend.mk`): clock tree, global route, detailed route, threshold swaps on the extracted layout, fill and parasitics, stream, hand-off views |
 | `make signoff` | the layout to GDS, the clock report, the own checks on the final netlist, the floorplan check and the recorded sign-off run |
