@@ -265,6 +265,7 @@ module egress_arbiter #(
   logic [3:0][1:0][3:0]  candidate_beats;
   logic [3:0][1:0][3:0]  candidate_spacing;
   logic [3:0][1:0]       candidate_room;
+  logic [3:0][1:0]       candidate_behind;
   logic [3:0][1:0]       grant;
   logic [1:0][2:0]       grant_class_now;
   logic [1:0][2:0]       grant_class_prev;
@@ -311,7 +312,8 @@ module egress_arbiter #(
         .candidate_need    (candidate_need[k][v]),
         .candidate_beats   (candidate_beats[k][v]),
         .candidate_spacing (candidate_spacing[k][v]),
-        .candidate_room    (candidate_room[k][v])
+        .candidate_room    (candidate_room[k][v]),
+        .candidate_behind  (candidate_behind[k][v])
       );
     end
   end
@@ -334,7 +336,9 @@ module egress_arbiter #(
   // a lapse of the latest offer frees the column from cycle 5
   assign reopen = lapse && (stage_valid[3:0] == 4'd0);
   assign column_free = !(stage_valid[0] && offer_spacing > 4'd1) && ((gap == 4'd0) || reopen);
-  assign offer_allowed = column_free && tx_ready_pin && offer_enable;
+  // no grant in a cycle in which a lapse leaves the lapsing queue's candidate
+  // ahead of the lapsed entry
+  assign offer_allowed = column_free && tx_ready_pin && offer_enable && !(lapse && (candidate_behind != '0));
 
   always_ff @(posedge clk) begin
     if (rst) begin

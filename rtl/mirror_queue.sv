@@ -31,7 +31,8 @@ module mirror_queue #(
   output logic [5:0]      candidate_need,
   output logic [3:0]      candidate_beats,
   output logic [3:0]      candidate_spacing,
-  output logic            candidate_room
+  output logic            candidate_room,
+  output logic            candidate_behind
 );
 
   localparam int E = PENDING_ENTRIES;
@@ -154,6 +155,8 @@ module mirror_queue #(
   logic [E-1:0] eligible_granted;
   logic [E-1:0] pick;
   logic [E-1:0] pick_granted;
+  logic [E-1:0][E-1:0] passes;
+  logic [E-1:0] incoming_passes;
   logic         incoming_blocked;
   logic         incoming_blocked_granted;
   logic         incoming_held;
@@ -217,6 +220,7 @@ module mirror_queue #(
       blocked[e] = 1'b0;
       blocked_granted[e] = 1'b0;
       held[e] = 1'b0;
+      passes[e] = '0;
       for (int j = 0; j < E; j++) begin
         logic conflict;
         conflict = ((class_code[j] == 2'd0) && (!ro[e] || (class_code[e] == 2'd1)))
@@ -227,6 +231,8 @@ module mirror_queue #(
           end else if (!inflight[j]) begin
             blocked[e] = 1'b1;
             blocked_granted[e] |= !offered[j];
+          end else begin
+            passes[e][j] = 1'b1;
           end
         end
       end
@@ -237,6 +243,7 @@ module mirror_queue #(
     incoming_blocked = 1'b0;
     incoming_blocked_granted = 1'b0;
     incoming_held = 1'b0;
+    incoming_passes = '0;
     for (int j = 0; j < E; j++) begin
       logic conflict;
       conflict = ((class_code[j] == 2'd0) && (!alloc_ro || (alloc_class == 2'd1)))
@@ -247,6 +254,8 @@ module mirror_queue #(
         end else if (!inflight[j]) begin
           incoming_blocked = 1'b1;
           incoming_blocked_granted |= !offered[j];
+        end else begin
+          incoming_passes[j] = 1'b1;
         end
       end
     end
@@ -298,6 +307,9 @@ module mirror_queue #(
   logic       granted_held_next;
   logic       lapsed_ok;
   logic       lapsed_granted_ok;
+  logic [E-1:0] first_passes_next;
+  logic [E-1:0] granted_passes_next;
+  logic [E-1:0] lapsed_passes_next;
 
   always_comb begin
     first_valid_next = !clear && ((eligible != '0) || incoming_eligible);
@@ -316,10 +328,16 @@ module mirror_queue #(
     lapsed_next = '0;
     lapsed_ok = 1'b0;
     lapsed_granted_ok = 1'b0;
+    first_passes_next = incoming_pick ? incoming_passes : '0;
+    granted_passes_next = incoming_pick_granted ? incoming_passes : '0;
+    lapsed_passes_next = '0;
     for (int e = 0; e < E; e++) begin
       first_next |= pick[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
       granted_next |= pick_granted[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room[e]} : '0;
       lapsed_next |= resolving[e] ? {2'(e), class_code[e], need[e], beats[e], spacing[e], room_back[e]} : '0;
+      first_passes_next |= pick[e] ? passes[e] : '0;
+      granted_passes_next |= pick_granted[e] ? passes[e] : '0;
+      lapsed_passes_next |= resolving[e] ? passes[e] : '0;
       lapsed_ok |= resolving[e] && valid[e] && !blocked[e] && credit_back[e];
       lapsed_granted_ok |= resolving[e] && valid[e] && !blocked_granted[e] && credit_back[e];
     end
@@ -361,10 +379,18 @@ module mirror_queue #(
     end
   end
 
+  // in-flight older entries that each choice passes, see candidate_behind
+  logic [E-1:0] first_passes;
+  logic [E-1:0] granted_passes;
+  logic [E-1:0] lapsed_passes;
+
   always_ff @(posedge clk) begin
     first <= first_next;
     granted_choice <= granted_next;
     lapsed <= lapsed_next;
+    first_passes <= first_passes_next;
+    granted_passes <= granted_passes_next;
+    lapsed_passes <= lapsed_passes_next;
   end
 
   // selection by the registered grant and lapse
@@ -386,6 +412,16 @@ module mirror_queue #(
     candidate_beats = chosen.beats;
     candidate_spacing = chosen.spacing;
     candidate_room = chosen.room;
+  end
+
+  // The candidate was chosen a cycle ago, while the entry resolving now was
+  // still in flight. If that entry lapses, the candidate must not be granted
+  // in this cycle, because it would pass an unsent TLP with no offer pending.
+  logic [E-1:0] chosen_passes;
+
+  always_comb begin
+    chosen_passes = lapse_use ? lapsed_passes : (was_granted ? granted_passes : first_passes);
+    candidate_behind = candidate && ((chosen_passes & resolving) != '0);
   end
 
   // entry state

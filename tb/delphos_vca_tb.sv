@@ -2108,6 +2108,98 @@ module delphos_vca_tb;
     cycles(60);
   endtask
 
+  // A posted write in tag 1 is offered once its data credits come, and neighbour 0 lets that offer lapse. The
+  // later TLP in tag 0 either waits in its entry before the offer (late 0) or reaches the egress in cycle 3
+  // of it (late 1), so that it first competes in the compare cycle.
+  task automatic lapse_pass_round(int cls, bit late);
+    int filler;
+    int write;
+    int later;
+    int write_tag;
+    int later_tag;
+    int passes;
+    int vc;
+    int tag;
+    longint cycle;
+
+    // three header credits keep every request off the direct path to an offer
+    set_partner(3, 20, 3, 200, 3, 2000);
+    link.fc_restart(10);
+    cycles(60);
+
+    // a completion holds tag 0 while the write takes tag 1
+    ro_pct = 0;
+    filler = make_tx_beats(0, 1, CLASS_CPL, 1);
+    write = make_tx_need(0, 1, CLASS_P, SIZE_BIG, 32);
+    push_neighbour(0, filler);
+    push_neighbour(0, write);
+    wait_delivered(filler, 600);
+
+    // the read carries ro, which must not let it pass
+    ro_pct = cls == CLASS_NP ? 100 : 0;
+    later = cls == CLASS_NP ? make_tx_read(0, 1) : make_tx_beats(0, 1, cls, 1);
+    ro_pct = 20;
+    if (!late) begin
+      push_neighbour(0, later);
+      cycles(REQUEST_OFFER_CYCLES + 2);
+    end
+
+    nb_lapse_pct[0] = 100;
+    fc_limit[1][POOL_PD] += 64;
+    wait_offer_to(0, 300, "lapse pass", cycle, vc, tag);
+    cycles(1);
+    nb_lapse_pct[0] = 0;
+    if (late)
+      push_neighbour(0, later);
+    if (cycle >= 0 && (vc != 1 || eg_id[0][vc][tag] != write))
+      fail($sformatf("lapse pass: the first offer to neighbour 0 names vc %0d tag %0d, not the write %h", vc, tag, write));
+    if (cycle >= 0 && !offer_lapsed.exists(cycle))
+      fail("lapse pass: neighbour 0 did not let the offer of the write lapse");
+
+    // no offer may name the later TLP until the write is accepted
+    write_tag = -1;
+    later_tag = -1;
+    for (int t = 0; t < PENDING_ENTRIES; t++)
+      if (eg_state[0][1][t] == ENTRY_PENDING && eg_id[0][1][t] == write)
+        write_tag = t;
+    passes = 0;
+    for (int n = 0; n < 300 && write_tag >= 0 && eg_state[0][1][write_tag] == ENTRY_PENDING; n++) begin
+      cycles(1);
+      for (int t = 0; t < PENDING_ENTRIES; t++)
+        if (eg_state[0][1][t] == ENTRY_PENDING && eg_id[0][1][t] == later)
+          later_tag = t;
+      if (xbar_gnt_out[0] && xbar_gnt_out[1] && later_tag >= 0 && int'(xbar_gnt_out[3:2]) == later_tag)
+        passes++;
+    end
+    if (write_tag < 0 || later_tag < 0 || later_tag > write_tag)
+      fail($sformatf("lapse pass: the write %h and the class %0d TLP %h were not requested in tags 1 and 0 (%0d and %0d), the case was not exercised",
+                     write, cls, later, write_tag, later_tag));
+    if (passes != 0)
+      fail($sformatf("lapse pass: our egress offered the class %0d TLP %h (late %0d) in tag %0d while the older posted write %h in tag %0d was unsent after its offer lapsed",
+                     cls, later, late, later_tag, write, write_tag));
+    wait_delivered(write, 1000);
+    wait_delivered(later, 1000);
+    if (tx_position(later) >= 0 && tx_position(later) < tx_position(write))
+      fail($sformatf("lapse pass: %h left ahead of the posted write %h", later, write));
+  endtask
+
+  // a posted write whose offer lapsed still holds back every later TLP that must not pass it
+  task automatic case_lapse_pass();
+    int later_classes [$];
+    later_classes = '{CLASS_CPL, CLASS_P};
+    if (PENDING_ENTRIES >= 3)
+      later_classes.push_back(CLASS_NP);
+    else
+      note($sformatf("lapse pass: at %0d entries a read never waits in an entry behind a write, read left out",
+                     PENDING_ENTRIES));
+    for (int late = 0; late < 2; late++)
+      foreach (later_classes[n])
+        lapse_pass_round(later_classes[n], late[0]);
+    generous_partner();
+    link.fc_restart(10);
+    cycles(60);
+  endtask
+
   // a backlog towards one neighbour leaves on xbar_out_beat with no idle cycle
   task automatic case_refill_rate();
     int k;
@@ -2473,6 +2565,7 @@ module delphos_vca_tb;
     ingress.strict_reuse = 1'b1;
     case (name)
       "ordering_ro": case_ordering_ro();
+      "lapse_pass": case_lapse_pass();
       "refill_rate": case_refill_rate();
       "offer_rate": case_offer_rate();
       "preferred_offers": case_preferred_offers();
@@ -2490,6 +2583,7 @@ module delphos_vca_tb;
     ingress.strict_reuse = 1'b1;
     case_tag_reuse();
     case_lapse_order();
+    case_lapse_pass();
     case_followed_lapse();
     case_ready_low();
     case_offer_credit();
@@ -2504,8 +2598,8 @@ module delphos_vca_tb;
   endtask
 
   function automatic bit single_case(string name);
-    return name == "ordering_ro" || name == "refill_rate" || name == "offer_rate" || name == "preferred_offers" ||
-           name == "read_starvation" || name == "absent_discard" || name == "read_ahead_pair";
+    return name == "ordering_ro" || name == "lapse_pass" || name == "refill_rate" || name == "offer_rate" ||
+           name == "preferred_offers" || name == "read_starvation" || name == "absent_discard" || name == "read_ahead_pair";
   endfunction
 
   // one process per test keeps each one small for the compiler

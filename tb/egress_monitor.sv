@@ -44,6 +44,7 @@ module egress_monitor (
   longint last_offer_cycle = -100;
   int     last_offer_beats = 0;
   int     last_offer_k = 0;
+  longint entry_offer_cycle [4][2][4];
   longint nb_fall [4];
   logic [3:0] nb_ready_q = '0;
 
@@ -58,6 +59,9 @@ module egress_monitor (
     for (int k = 0; k < 4; k++) begin
       nb_fall[k] = 0;
       offers_by[k] = '{0, 0};
+      for (int v = 0; v < 2; v++)
+        for (int t = 0; t < 4; t++)
+          entry_offer_cycle[k][v][t] = -100;
     end
 
   function automatic void release_neighbour(int k);
@@ -82,6 +86,31 @@ module egress_monitor (
     end
     in_tlp = 1'b0;
     last_offer_cycle = -100;
+  endfunction
+
+  // An older entry that the offered one must not pass holds it back until the entry is accepted, and also
+  // while an offer of it is undecided, because the egress learns of a lapse only in the compare cycle.
+  function automatic void check_offer_order(longint t, int k, int vc, int tag);
+    int id;
+    id = eg_id[k][vc][tag];
+    for (int o = 0; o < PENDING_ENTRIES; o++) begin
+      int older;
+      bit pending;
+      if (o == tag || eg_state[k][vc][o] != ENTRY_PENDING || eg_req_order[k][vc][o] > eg_req_order[k][vc][tag])
+        continue;
+      older = eg_id[k][vc][o];
+      if (may_pass(rec[id].cls, rec[older].cls, rec[id].ro[0]))
+        continue;
+      pending = entry_offer_cycle[k][vc][o] >= eg_req_cycle[k][vc][o] && t <= entry_offer_cycle[k][vc][o] + COMPARE_CYCLE;
+      if (pending)
+        continue;
+      if (entry_offer_cycle[k][vc][o] >= eg_req_cycle[k][vc][o])
+        fail($sformatf("offer to neighbour %0d in cycle %0d of vc %0d tag %0d (%h, class %0d ro %0d) passes the older tag %0d (%h, class %0d), unsent since its offer in cycle %0d lapsed",
+                       k, t, vc, tag, id, rec[id].cls, rec[id].ro, o, older, rec[older].cls, entry_offer_cycle[k][vc][o]));
+      else
+        fail($sformatf("offer to neighbour %0d in cycle %0d of vc %0d tag %0d (%h, class %0d ro %0d) passes the older tag %0d (%h, class %0d), never offered",
+                       k, t, vc, tag, id, rec[id].cls, rec[id].ro, o, older, rec[older].cls));
+    end
   endfunction
 
   function automatic void check_offer(longint t, int k, logic [3:0] offer);
@@ -137,6 +166,8 @@ module egress_monitor (
     id = eg_id[k][vc][tag];
     cls = rec[id].cls;
     last_offer_beats = rec[id].beats;
+    check_offer_order(t, k, vc, tag);
+    entry_offer_cycle[k][vc][tag] = t;
     if (prompt_check) begin
       longint due;
       due = eg_req_cycle[k][vc][tag] + REQUEST_OFFER_CYCLES;
