@@ -72,7 +72,7 @@ $(BUILD)/3_1_gpl.odb $(BUILD)/3_1_gpl_legal.odb &: $(STAMPS)/gpl
 place: $(BUILD)/3_place.odb reports
 
 $(STAMPS)/place: $(BUILD)/3_1_gpl.odb FORCE
-	$(call stamp,$(BUILD)/3_1_gpl.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/place.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_1_gpl.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/record_area.tcl flow/padding.tcl flow/place.tcl $(SDC_FILES))
 
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	@rm -f $@

@@ -4,7 +4,7 @@
 cts: $(BUILD)/4_cts.odb
 
 $(STAMPS)/cts: $(BUILD)/3_place.odb FORCE
-	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/scan_leaves.tcl flow/vt_swap.tcl flow/clock_padding.tcl flow/cts_shift.tcl $(SDC_FILES))
+	$(call stamp,$(BUILD)/3_place.odb flow/platform.tcl flow/timing.tcl flow/estimates.tcl flow/corners.tcl flow/cts.tcl flow/trunk.tcl flow/scan_leaves.tcl flow/vt_swap.tcl flow/padding.tcl flow/cts_shift.tcl $(SDC_FILES))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	@rm -f $@
@@ -18,7 +18,7 @@ grt: $(BUILD)/5_1_grt.odb
 # The overflow map is drawn over the outline that the floorplan logged.
 DIE_SIZE = $(shell sed -n 's/^outline \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(LOGS)/2_floorplan.log)
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/estimates.tcl flow/vt_swap.tcl flow/layers.tcl flow/clock_padding.tcl flow/grt.tcl $(SDC_FILES),$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/estimates.tcl flow/vt_swap.tcl flow/layers.tcl flow/record_area.tcl flow/padding.tcl flow/grt.tcl $(SDC_FILES),$(ROUTE_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	@rm -f $@

@@ -484,7 +484,7 @@ foreach key [lsort [array names clock_bins]] {
   }
 }
 puts [format "clock cells moved out of full bins: %d, up to %.1f um" $moved $longest]
-source [file join [file dirname [info script]] clock_padding.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 detailed_placement
 
 # OCC flops

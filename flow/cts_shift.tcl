@@ -49,7 +49,7 @@ report_hold_summary $::env(REPORTS)/4_cts_shift_before
 unset_dont_use [get_lib_cells */HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 10
 set_dont_use $dont_use
-source [file join [file dirname [info script]] clock_padding.tcl]
+source [file join [file dirname [info script]] padding.tcl]
 if {[catch detailed_placement]} {
   detailed_placement -max_displacement {2000 400}
 }
