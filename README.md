@@ -80,9 +80,11 @@ named above, each with its bench check (the ordering, refill, offer-rate,
 read-wait, absent-neighbour and preferred-offer cases inside the
 `model_cases`, `out_of_order` and `neighbour_reset` runs, and the OCC
 check's sweep of both `scan_en` edges with either branch late), followed
-by the retiming of their loader paths (`79a690b`). The freeze now stands
-at `79a690b`; a later RTL change needs a reason from a report, a review or
-a failing test.
+by the retiming of their loader paths (`79a690b`), and the egress's choice
+after a lapse (`a4ab127`, `8669154`), each with a bench check that fails
+before it (the offer-order check of the egress monitor and the
+`lapse_pass` case). The freeze now stands at `8669154`; a later RTL change
+needs a reason from a report, a review or a failing test.
 
 | Item | Value |
 |---|---|
@@ -178,6 +180,20 @@ estimates of the routed result.
   - The bench's neighbour model marks an entry that it accepts as sent in
     its decision cycle, earlier than the interface's rule, so the bench
     would not catch an egress that relied on an early accept.
+  - Lapses at the egress come only from the `neighbour_reset` run and the
+    directed cases; the random runs with tight or trickling credits make
+    none, so the offer-order check sees few lapses there. The `lapse_pass`
+    round that makes the younger request in the lapse's compare cycle
+    depends on exact pipeline timing and does not check that it still hits
+    that cycle.
+  - At `PENDING_ENTRIES` = 3 and 4 the `model_cases` run fails in its
+    `read_ahead_pair` case, a fault of the case: each round queues four
+    TLPs per entry on posted VC 1, more than the 8 posted header credits
+    let in, and then waits for the link to finish with the neighbours'
+    offers held, so no credit returns. A wait for the TLPs that the credits
+    let in passed at 4 entries and left the 2-entry log unchanged in a
+    trial copy; it is not applied, and `model_cases` at 4 entries would then
+    end 56 ns before its watchdog. The sign-off value, 2, passes.
 - The OCC switch needs `scan_clk` low for 5 ns after each `scan_en` edge
   and `core_clk` and `link_clk` running while `scan_en` changes
   (*Integration notes*); its two branches may differ by up to one cycle of
