@@ -495,6 +495,14 @@ lapses, the egress may offer again from its cycle 5 on. A lapse of an offer
 that a later one has followed frees nothing, because the later offer has
 already taken the column from ``c' + 4`` on.
 
+The egress learns of a lapse in cycle 4 and offers the lapsed entry again
+in cycle 6 at the earliest. It is offered in cycle 6 when the ordering rules
+and the credits allow it, no other entry of its neighbour and VC is waiting
+to be offered, and the column spacing, ``tx_ready`` and the arbitration
+between neighbours and VCs allow an offer of its neighbour and VC in that
+cycle. A lapse in cycle 5 of a younger entry of the same neighbour and VC
+does not delay it.
+
 The grant-to-beat latency is 6 cycles of the 8 that the specification
 allows: 3 in the ingress half (grant, decision and beat registers) and 3 in
 the egress half (input, column and transmit registers). The decision

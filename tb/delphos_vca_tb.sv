@@ -2200,6 +2200,79 @@ module delphos_vca_tb;
     cycles(60);
   endtask
 
+  // cycle of a lapsed offer from which its entry can be offered again
+  localparam int AGAIN_CYCLE = 6;
+
+  // Two posted writes, the older in tag 1 and the younger in tag 0, are offered in consecutive cycles and both
+  // lapse. Each is offered again in cycle 6 of its lapsed offer, the older one also while the younger lapses.
+  task automatic lapse_again_round(int k, int vc);
+    int filler;
+    int older;
+    int younger;
+    int tag;
+    int got;
+    longint cycle;
+    longint offers [$];
+    int tags [$];
+
+    // a completion holds tag 0 while the older write takes tag 1
+    ro_pct = 0;
+    filler = make_tx_beats(k, vc, CLASS_CPL, 1);
+    older = make_tx_beats(k, vc, CLASS_P, 1);
+    younger = make_tx_beats(k, vc, CLASS_P, 1);
+    ro_pct = 20;
+    push_neighbour(k, filler);
+    wait_offer_to(k, 300, "lapse again", cycle, got, tag);
+    link.tx_ready_cmd = 1'b0;
+    push_neighbour(k, older);
+    wait_delivered(filler, 600);
+    push_neighbour(k, younger);
+    cycles(20);
+    if (!(eg_state[k][vc][1] == ENTRY_PENDING && eg_id[k][vc][1] == older &&
+          eg_state[k][vc][0] == ENTRY_PENDING && eg_id[k][vc][0] == younger))
+      fail($sformatf("lapse again: neighbour %0d vc %0d did not request the older write %h in tag 1 and the younger %h in tag 0, the case was not exercised",
+                     k, vc, older, younger));
+
+    nb_lapse_pct[k] = 100;
+    link.tx_ready_cmd = 1'b1;
+    for (int n = 0; n < 40 && offers.size() < 4; n++) begin
+      cycles(1);
+      if (offers.size() == 2)
+        nb_lapse_pct[k] = 0;
+      if (xbar_gnt_out[4 * k]) begin
+        offers.push_back(core_cycle);
+        tags.push_back(int'(xbar_gnt_out[4 * k + 2 +: 2]));
+      end
+    end
+    nb_lapse_pct[k] = 0;
+
+    if (offers.size() < 4) begin
+      fail($sformatf("lapse again: only %0d offers to neighbour %0d in 40 cycles", offers.size(), k));
+    end else if (tags[0] != 1 || tags[1] != 0 || offers[1] != offers[0] + 1 || !offer_lapsed.exists(offers[0]) ||
+                 !offer_lapsed.exists(offers[1])) begin
+      fail($sformatf("lapse again: neighbour %0d vc %0d was offered tags %0d and %0d in cycles %0d and %0d, not the lapsing pair 1 then 0 in consecutive cycles, the case was not exercised",
+                     k, vc, tags[0], tags[1], offers[0], offers[1]));
+    end else begin
+      if (tags[2] != 1 || offers[2] != offers[0] + AGAIN_CYCLE)
+        fail($sformatf("lapse again: the older write %h of neighbour %0d vc %0d, lapsed in cycle %0d, was offered again in cycle %0d (tag %0d), not in cycle %0d while the younger one lapsed",
+                       older, k, vc, offers[0], offers[2], tags[2], offers[0] + AGAIN_CYCLE));
+      if (tags[3] != 0 || offers[3] != offers[1] + AGAIN_CYCLE)
+        fail($sformatf("lapse again: the younger write %h of neighbour %0d vc %0d, lapsed in cycle %0d, was offered again in cycle %0d (tag %0d), not in cycle %0d",
+                       younger, k, vc, offers[1], offers[3], tags[3], offers[1] + AGAIN_CYCLE));
+    end
+    wait_delivered(older, 1000);
+    wait_delivered(younger, 1000);
+    if (tx_position(younger) >= 0 && tx_position(younger) < tx_position(older))
+      fail($sformatf("lapse again: %h left ahead of the older posted write %h", younger, older));
+  endtask
+
+  // a lapsed entry is offered again in cycle 6, on every neighbour and VC
+  task automatic case_lapse_again();
+    for (int k = 0; k < 4; k++)
+      for (int vc = 0; vc < 2; vc++)
+        lapse_again_round(k, vc);
+  endtask
+
   // a backlog towards one neighbour leaves on xbar_out_beat with no idle cycle
   task automatic case_refill_rate();
     int k;
@@ -2566,6 +2639,7 @@ module delphos_vca_tb;
     case (name)
       "ordering_ro": case_ordering_ro();
       "lapse_pass": case_lapse_pass();
+      "lapse_again": case_lapse_again();
       "refill_rate": case_refill_rate();
       "offer_rate": case_offer_rate();
       "preferred_offers": case_preferred_offers();
@@ -2584,6 +2658,7 @@ module delphos_vca_tb;
     case_tag_reuse();
     case_lapse_order();
     case_lapse_pass();
+    case_lapse_again();
     case_followed_lapse();
     case_ready_low();
     case_offer_credit();
@@ -2598,8 +2673,9 @@ module delphos_vca_tb;
   endtask
 
   function automatic bit single_case(string name);
-    return name == "ordering_ro" || name == "lapse_pass" || name == "refill_rate" || name == "offer_rate" ||
-           name == "preferred_offers" || name == "read_starvation" || name == "absent_discard" || name == "read_ahead_pair";
+    return name == "ordering_ro" || name == "lapse_pass" || name == "lapse_again" || name == "refill_rate" ||
+           name == "offer_rate" || name == "preferred_offers" || name == "read_starvation" || name == "absent_discard" ||
+           name == "read_ahead_pair";
   endfunction
 
   // one process per test keeps each one small for the compiler
