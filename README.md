@@ -127,7 +127,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges | pass | pass on the synthesized netlist of `79a690b`: 4,705 captures with both `scan_en` edges swept over a period in 1 ps steps and either branch 25 or 300 ps late (OCC cone of 53 cells); the final netlist of `6940e01` passed the earlier check without the sweep | `make check-occ`; `runs/signoff-5.rst` |
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
-| Bench, coverage, mutants | pass | pass: 12 runs; lines 98.9 %, branches 98.2 %; mutants 26 of 30 and 19 of 20 | `signoff --only lock,design,bench,coverage,mutants` at `6abe058` |
+| Bench, coverage, mutants | pass | pass: 12 runs (67 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants` at `0a44578` |
 | Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
@@ -186,6 +186,16 @@ estimates of the routed result.
     round that makes the younger request in the lapse's compare cycle
     depends on exact pipeline timing and does not check that it still hits
     that cycle.
+  - Four mutants of the sign-off draw survive, each judged from the RTL to
+    have no effect at the ports in documented operation, not proved: the
+    next-cell entry 76 written on the falling edge (its readers see it only
+    after the TLP crosses the handover FIFO), the free-header fetch pointer
+    reset 4 ahead (124 of 128 headers, where the receive credits allow
+    64 and a few in flight), the infinite-credit flags captured before the
+    first handshake (every use waits for a capture after it), and one
+    header-count synchronizer stage without reset (it takes the cleared
+    count during a joint reset). The control draw's survivor is the 8-bit
+    stamp compare of the queue groups.
   - At `PENDING_ENTRIES` = 3 and 4 the `model_cases` run fails in its
     `read_ahead_pair` case, a fault of the case: each round queues four
     TLPs per entry on posted VC 1, more than the 8 posted header credits
@@ -205,7 +215,7 @@ estimates of the routed result.
   OpenSTA from the synthesized netlist and the placed database only, not
   from a routed layout. One SPEF serves every corner, because the kit's
   extraction rules have one RC corner.
-- The twelve bench runs take 63 s against the tool's aim of 40 s, which
+- The twelve bench runs take 67 s against the tool's aim of 40 s, which
   slows the gate-level bench and the mutants.
 - Sign-off: the whole run on the record-gate copies (`runs/signoff-5.rst`)
   ended with SIGNOFF FAIL in 4 h 34 min: the pending row for the record
