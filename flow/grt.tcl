@@ -13,19 +13,6 @@ read_mode_constraints $::env(SDC)
 
 # global route
 source [file join [file dirname [info script]] layers.tcl]
-# The release-record array's own nets fill M2 to M4 there, and the detailed
-# router was left with violations beside the grid's via stacks while global
-# route saw room. A fifth of what the derates leave is taken off its bins, so
-# that nets passing by are routed round the array.
-source [file join [file dirname [info script]] record_area.tcl]
-set record_bins [record_bins]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach area $record_bins {
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment [lmap value $area {expr {$value / double($dbu)}}] -layer $layer -adjustment 0.2
-  }
-}
-puts "release-record array: [llength $record_bins] bins derated on M2 to M4"
 pin_access
 # The run goes on with overflow left, so that the congestion report and the
 # database show where it is.
