@@ -104,7 +104,9 @@ Not done
 --------
 
 - The detailed route of the last layout had not ended; there is no routed
-  database, extraction, ECO, stream or sign-off of RTL ``79a690b``.
+  database, extraction, ECO, stream or sign-off of RTL ``79a690b``. It
+  stopped in round 23 (195 violations at 70 % of the round) when the
+  session ended.
 - The tree-stage timing and clock report of the last layout were not read
   beyond the stage's own summary (``core_clk`` -86.7 ps on 323 endpoints
   after the tree, against -85.2 ps on 311).

@@ -661,7 +661,7 @@ and DRC need routing.
      - *Detailed route of the retimed RTL and the release-record clock cells*
    * - clock cells moved out of full 10 um bins
      - ``79a690b``
-     - detailed route, round 22 running
+     - detailed route, stopped in round 23 when the session ended
      - -50.3 global route
      - -1,052
      - FF +8.3
@@ -669,3 +669,23 @@ and DRC need routing.
      - 196 (round 22)
      - 145,304 synthesized
      - *Detailed route of the retimed RTL and the release-record clock cells*
+   * - lapse-repaired RTL, record-array padding and global-route derate
+     - ``8669154``
+     - global route (derate taken out)
+     - -526.0 global route
+     - -29,220
+     - met
+     - 4,976 first route, 6,254 after repair
+     - 
+     - 145,392 synthesized
+     - *Layout of the lapse-repaired RTL with room in the release-record array*
+   * - lapse-repaired RTL, record-array padding
+     - ``8669154``
+     - detailed route, round 30 of up to 64 when recorded
+     - -30.0 global route
+     - -335
+     - FF +9.6
+     - 422 first route, 405 after repair (router's table)
+     - 16 (round 30), 15 of them on M4 at the east edge of cell macro 8
+     - 145,392 synthesized
+     - *Layout of the lapse-repaired RTL with room in the release-record array*

@@ -11,7 +11,7 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Global-route database of the repaired RTL 1dd7568](runs/cts-13.png)
+![Global-route database of RTL 8669154 (runs/route-16.rst)](runs/route-16.png)
 
 The design is **not signed off**. The RTL has been repaired since its last
 layout: a non-posted TLP no longer passes a posted one because of its RO
@@ -20,7 +20,8 @@ beat, the egress offers a request three cycles after it and keeps the
 phase preference in every cycle, a read waiting behind writes has a stated
 bound, every TLP queued towards a neighbour that leaves is discarded, and
 each OCC switches its mux and test enable only from its own synchronized
-state. Each repair came with a bench check that fails on the RTL before
+state, and after a lapse the egress no longer offers a younger entry past
+the lapsed one. Each repair came with a bench check that fails on the RTL before
 it. The Gray counts between `core_clk` and `link_clk` are now bounded by
 941 ps both ways, and the views stage writes an SDC for each mode.
 
@@ -31,8 +32,10 @@ repaired RTL of `1dd7568` (before the last egress and loader changes) was
 laid out to global route (`runs/cts-13.rst`): `core_clk` misses setup by
 114.8 ps there, against 35.8 ps before the repairs, on new loader paths of
 about 25 cells. The RTL has since registered those paths (`79a690b`,
-20 cells or fewer at synthesis): at global route it reads -53.5 ps on
-47 endpoints. No layout of the repaired RTL has finished detailed route (`runs/route-15.rst`).
+20 cells or fewer at synthesis). The RTL of `8669154`, with the lapse
+repairs, reads -30.0 ps on 33 endpoints at global route, `link_clk`
++26.3 ps and hold met at every corner (`runs/route-16.rst`). No layout of
+the repaired RTL has finished detailed route.
 
 Since the first layout, each change traced to a report:
 
@@ -88,7 +91,7 @@ needs a reason from a report, a review or a failing test.
 
 | Item | Value |
 |---|---|
-| Synthesized cells | 145,304 (RTL `79a690b`); 139,955 for `1dd7568`, 135,223 for `6940e01` (synthesis with the table's read multiplexers in a module of their own, flattened after mapping) |
+| Synthesized cells | 145,392 (RTL `8669154`), of which 135,771 count against the size check's 144,000 (buffers and ties aside; `signoff run --only size` passes); 145,304 for `79a690b`; 139,955 for `1dd7568`, 135,223 for `6940e01` (synthesis with the table's read multiplexers in a module of their own, flattened after mapping) |
 | Cells after placement | 144,309 (RTL `6940e01`, `runs/place-13.rst`) |
 | `PENDING_ENTRIES` | 2 |
 | Die | 328.32 x 164.16 um |
@@ -107,8 +110,8 @@ estimates of the routed result.
 | Setup, func and capture, link_clk | 0 ps | placement, calibrated estimate: -103.1 ps in func and capture | `runs/route-11.rst` |
 | Setup, func cfg_clk, capture scan_clk | 0 ps | placement: +2,154 ps, +4,654 ps | same |
 | Setup, shift | 0 ps | sign-off: met at SS, TT and FF on the record-gate copies | `runs/signoff-5.rst` |
-| Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
-| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps; retimed RTL `79a690b`: core_clk -53.5 ps on 47 (-1.15 ns), link_clk +21.2 ps, hold met at every corner | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
+| Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`); RTL `8669154`: -75.5 ps on 827 (-21.80 ns), link_clk -56.0 ps on 6 (`runs/route-16.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
+| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps; retimed RTL `79a690b`: core_clk -53.5 ps on 47 (-1.15 ns), link_clk +21.2 ps, hold met at every corner; RTL `8669154` with the record-array padding: core_clk -30.0 ps on 33 (-0.34 ns), link_clk +26.3 ps, hold met at every corner (FF +9.6 ps) (`runs/route-16.rst`) | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
 | Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
 | Global-route overflow, detailed route violations | 0 | record-gate copies: global route 380, detailed route 9 (all on M3, after 10 rounds), all nets routed; committed flow: global route 0 (not yet routed) | `runs/cts-9.rst`; `runs/cts-11.rst` |
 | DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
@@ -131,7 +134,7 @@ estimates of the routed result.
 | Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
-| Instances | about 48,000 planned | 145,304 at `PENDING_ENTRIES` = 2 | synthesis of `79a690b`; choice in `runs/synth-size.rst` |
+| Instances | about 48,000 planned | 145,392 at `PENDING_ENTRIES` = 2 (135,771 logic cells, size check 144,000) | synthesis of `8669154`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
@@ -151,18 +154,18 @@ estimates of the routed result.
   unplaced), and the enqueue stamp into the 128 link rows, which ABC drives
   from one INVx1 with 130 loads (-173.2 ps unplaced), left to the repair
   at placement.
-- Detailed route of the retimed RTL (`runs/route-15.rst`). With the tree
-  stage of `8d73ef5` the router stopped converging at 854 violations in
-  round 13, nearly all in two 40 um tiles over the release-record array,
-  where every record's clock gate, gate copy and one-buffer driver stood
-  at one centroid. The tree stage now pads clock cells and moves those
-  of any 10 um bin beyond 32 into the nearest bins with room (`f582feb`):
-  global route reads `core_clk` -50.3 ps on 65 endpoints, `link_clk`
-  +29.7 ps, hold met at every corner, and the detailed route reached 196
-  violations in round 22, 188 of them in the same tiles, and had not
-  ended. The early load in those tiles is nearly unchanged, so the record
-  array's own density (bit-sliced flops, read multiplexers and write
-  fan-out) is the next cause to treat.
+- Detailed route. The retimed RTL (`runs/route-15.rst`) stalled over the
+  release-record array: 854 violations in round 13 with the tree stage of
+  `8d73ef5`, and 195 in round 23 with clock cells moved out of full bins,
+  when the session ended, nearly all in the array's two 40 um tiles on M2
+  to M4, with no overflow there at global route. The record array's cells
+  now get one site of padding either side from placement on
+  (`runs/route-16.rst`); a global-route derate over the array was tried
+  and taken out, since it overflowed inside the array and cost 500 ps of
+  setup. The layout of `8669154` came down to 16 violations in round 30, against
+  854 in round 12 before: 15 M4 spacing at the east edge of cell macro 8
+  of both banks, next to its obstruction, and one M3 spacing to a VDD via
+  stack.
 - Weaknesses found while repairing the RTL, not mended:
   - The read-wait rule of the queues still counts an entry as non-posted
     after its read has been accepted, so younger TLPs can pass a waiting
