@@ -18,7 +18,7 @@ grt: $(BUILD)/5_1_grt.odb
 # The overflow map is drawn over the outline that the floorplan logged.
 DIE_SIZE = $(shell sed -n 's/^outline \([0-9.]*\) x \([0-9.]*\) um.*/\1 \2/p' $(LOGS)/2_floorplan.log)
 $(STAMPS)/grt: $(BUILD)/4_cts.odb FORCE
-	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/estimates.tcl flow/vt_swap.tcl flow/layers.tcl flow/padding.tcl flow/grt.tcl $(SDC_FILES),$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/4_cts.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/estimates.tcl flow/vt_swap.tcl flow/layers.tcl flow/macro_edges.tcl flow/padding.tcl flow/grt.tcl $(SDC_FILES),$(ROUTE_THREADS))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	@rm -f $@
@@ -38,7 +38,7 @@ ROUTE_THREADS = 12
 route: $(BUILD)/5_route.odb
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/platform.tcl flow/timing.tcl flow/route.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/platform.tcl flow/timing.tcl flow/macro_edges.tcl flow/route.tcl,$(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@

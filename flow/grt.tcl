@@ -13,6 +13,8 @@ read_mode_constraints $::env(SDC)
 
 # global route
 source [file join [file dirname [info script]] layers.tcl]
+source [file join [file dirname [info script]] macro_edges.tcl]
+close_macro_edges
 pin_access
 # The run goes on with overflow left, so that the congestion report and the
 # database show where it is.
