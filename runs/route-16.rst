@@ -98,7 +98,10 @@ obstruction, and one on M3 against a VDD via stack in the record array.
 Not done
 --------
 
-- The detailed route had not ended when this record was written, so there
-  is no routed database, extraction, ECO, stream or sign-off of this RTL.
+- The detailed route had not ended when this record was written, and its
+  machine and build folder were replaced before it did, so there is no
+  routed database, extraction, ECO, stream or sign-off of this run. The
+  same flow was run again from an empty folder (*Detailed route of the
+  lapse-repaired RTL with the macro strip closed*).
 - The clock report of this layout was not made; insertion and skew are
   known only from the earlier layouts.

@@ -681,7 +681,7 @@ and DRC need routing.
      - *Layout of the lapse-repaired RTL with room in the release-record array*
    * - lapse-repaired RTL, record-array padding
      - ``8669154``
-     - detailed route, round 30 of up to 64 when recorded
+     - detailed route, round 30 of up to 64; the machine was replaced before it ended
      - -30.0 global route
      - -335
      - FF +9.6
@@ -689,3 +689,23 @@ and DRC need routing.
      - 16 (round 30), 15 of them on M4 at the east edge of cell macro 8
      - 145,392 synthesized
      - *Layout of the lapse-repaired RTL with room in the release-record array*
+   * - lapse-repaired RTL, M4 strip at the macro edges closed in detailed route
+     - ``8669154``
+     - detailed route, stopped for lack of memory in round 43
+     - -30.0 global route
+     - -335
+     - FF +9.6
+     - 422 first route (router's table)
+     - 12 (round 41), all at the east edge of cell macro 8
+     - 145,392 synthesized
+     - *Detailed route of the lapse-repaired RTL with the macro strip closed*
+   * - keep-outs on M4 and M5 along the macro edges from global route on
+     - ``8669154``
+     - detailed route, round 8 when recorded
+     - -31.6 global route
+     - -203
+     - FF +10.0
+     - 0 in the router's table at every route; 6,456 bins in the first route's congestion report
+     - 570 (round 8), 122 of them beside cell macro 8
+     - 145,392 synthesized
+     - *Detailed route with keep-outs along the macro edges*

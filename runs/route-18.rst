@@ -1,0 +1,105 @@
+Detailed route with keep-outs along the macro edges
+====================================================
+
+RTL ``8669154``, flow of ``6df01e9``. The tree-stage database is the one of
+*Detailed route of the lapse-repaired RTL with the macro strip closed*
+(the stamps of every stage before global route are unchanged), so this
+run differs from it from global route on, and only by the keep-outs.
+Global and detailed route take twelve threads.
+
+The keep-outs
+-------------
+
+``flow/macro_edges.tcl``, called by global route ahead of pin access and
+left in the database until detailed route ends:
+
+- M4 from the end of each cell macro's M4 obstruction to its east edge
+  (the pinless 0.1 um strip), on all 21 cell macros;
+- where an M5 strap pair of the grid starts less than 1 um east of a
+  macro's edge (cell macros 7 and 8 of both banks), M4 and M5 from there
+  to the far side of the pair: x 309.958 to 310.656 um on M4 and 310.058
+  to 310.656 um on M5 for cell macro 8, 277.936 to 278.256 and 278.036 to
+  278.256 um for cell macro 7, over the macro's height.
+
+M6 and above stay open over the macros. 25 keep-outs in all.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - without keep-outs (route-16, route-17)
+     - with keep-outs
+   * - first route, router's table
+     - overflow 422 (M6 409, M5 11)
+     - overflow 0
+   * - first route, core_clk setup at SS
+     - -91.5 ps on 219 (-4.12 ns)
+     - -90.4 ps on 108 (-1.97 ns)
+   * - first route, link_clk setup at SS
+     - -67.9 ps on 1
+     - -26.5 ps on 1
+   * - after the repair, core_clk
+     - -30.0 ps on 33 (-0.34 ns)
+     - -31.6 ps on 17 (-0.20 ns)
+   * - after the repair, link_clk
+     - +26.3 ps
+     - +7.7 ps
+   * - after the repair, hold at SS, TT, FF
+     - met, FF +9.6 ps
+     - met, FF +10.0 ps
+   * - router's table after each repair step
+     - 405 at the end
+     - 0 at every step
+   * - congestion report of the first route
+     - 1 bin (east edge of cell macro 8)
+     - 6,456 bins, 25,386 in the flow's count
+
+::
+
+    core_clk   wns    -31.6 ps  tns     -203.0 ps  failing 17
+    link_clk   wns      7.7 ps  tns        0.0 ps  failing 0
+    FF  core_clk   hold wns     10.0 ps  tns        0.0 ps  failing 0
+    FF  link_clk   hold wns     10.1 ps  tns        0.0 ps  failing 0
+
+The router's table and its congestion report disagree. The table, after
+layer assignment, reads no overflow on any layer in any of the five
+routes; the report of the first route, drawn below, lists 6,456 bins of
+the two-dimensional grid with one or two routes over capacity, in lines
+along the east edges of cell macros 0 and 1, over cell macro 4 of bank 1,
+and in a block over and east of cell macro 8 of both banks. Which of the
+two the detailed route follows is what this run shows. The report was not
+rewritten after the repair steps, which routed without overflow.
+
+.. image:: route-18-congestion.png
+
+.. image:: route-18.png
+
+The picture is the global-route database (``make route`` does not write a
+DEF; it was written from ``5_1_grt.odb`` for the picture).
+
+The early sign-off check (``signoff run signoff/delphos_vca.toml --early
+build/5_1_grt.odb``, 3 cores) on the global-route database of route-17,
+whose constraints are the same, passed lock, placement (taps), sdc,
+constrained and exceptions in 12 minutes: 224,630 timed endpoints, 35
+exceptions over 4,342 endpoints.
+
+Detailed route
+--------------
+
+Violations after each round, as far as the run had come when this record
+was written (round 8 at 03:05, started 01:36): 99,380 / 34,848 / 33,360 /
+5,660 / 2,253 / 1,435 / 1,004 / 797 / 570. Against route-17 (97,438 /
+32,243 / 30,527 / 4,855 / 2,177 / 988 / 651 / 401 / 326) every round is
+higher, and the share beside cell macro 8 (x 300 to 320 um, y 45 to 125
+um) is 122 of the 570 after round 8 against 95 of 326 there. The keep-outs
+have not thinned the traffic at that edge so far.
+
+Not done
+--------
+
+- The detailed route was still running when this record was written; its
+  end, the ECO, finishing, stream, clock report and sign-off of this
+  layout are not recorded here.

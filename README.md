@@ -11,7 +11,7 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Global-route database of RTL 8669154 (runs/route-16.rst)](runs/route-16.png)
+![Global-route database of RTL 8669154 with the keep-outs along the macro edges (runs/route-18.rst)](runs/route-18.png)
 
 The design is **not signed off**. The RTL has been repaired since its last
 layout: a non-posted TLP no longer passes a posted one because of its RO
@@ -26,16 +26,16 @@ it. The Gray counts between `core_clk` and `link_clk` are now bounded by
 941 ps both ways, and the views stage writes an SDC for each mode.
 
 The last whole sign-off run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of
-the RTL of `6940e01` and the flow of `9b66cf8`; the layout figures in the
-tables below come from that layout unless they name another run. The
-repaired RTL of `1dd7568` (before the last egress and loader changes) was
-laid out to global route (`runs/cts-13.rst`): `core_clk` misses setup by
-114.8 ps there, against 35.8 ps before the repairs, on new loader paths of
-about 25 cells. The RTL has since registered those paths (`79a690b`,
-20 cells or fewer at synthesis). The RTL of `8669154`, with the lapse
-repairs, reads -30.0 ps on 33 endpoints at global route, `link_clk`
-+26.3 ps and hold met at every corner (`runs/route-16.rst`). No layout of
-the repaired RTL has finished detailed route.
+the RTL of `6940e01` and the flow of `9b66cf8`; the routed-layout figures
+in the tables below come from that layout unless they name another run.
+The RTL of `8669154` has not yet been through detailed route to the end.
+With the flow of `6df01e9` it reads, at global route, `core_clk` -31.6 ps
+on 17 endpoints (-0.20 ns), `link_clk` +7.7 ps, hold met at SS, TT and FF,
+and no overflow in the router's table (`runs/route-18.rst`); its
+constraints pass sign-off's early check. Its detailed route was running
+when this README was written. The run before it (`runs/route-17.rst`,
+flow `978b72d`) was down to 12 violations in round 41, all at the east
+edge of cell macro 8, when it was stopped for lack of memory.
 
 Since the first layout, each change traced to a report:
 
@@ -68,6 +68,10 @@ Since the first layout, each change traced to a report:
   behind a buffer of their own (`runs/cts-11.rst`).
 - The final database leaves out the global-route guides, which sign-off's
   memory gate counts (`runs/signoff-5.rst`).
+- Global and detailed route keep M4 and M5 clear between a cell macro's
+  east edge and a grid strap pair that starts less than 1 um from it, and
+  in the pinless M4 strip inside every cell macro's east edge
+  (`runs/route-17.rst`, `runs/route-18.rst`).
 - A buffer on each of the `core_clk` and `link_clk` ports drives the
   OCC's mux and the OCC flops' buffer, and the tree's buffers that drive
   only registers are sized by their load instead of all being BUFx16f
@@ -94,9 +98,9 @@ needs a reason from a report, a review or a failing test.
 | Synthesized cells | 145,392 (RTL `8669154`), of which 135,771 count against the size check's 144,000 (buffers and ties aside; `signoff run --only size` passes); 145,304 for `79a690b`; 139,955 for `1dd7568`, 135,223 for `6940e01` (synthesis with the table's read multiplexers in a module of their own, flattened after mapping) |
 | Cells after placement | 144,309 (RTL `6940e01`, `runs/place-13.rst`) |
 | `PENDING_ENTRIES` | 2 |
-| Die | 328.32 x 164.16 um |
-| Core | 324.00 x 159.84 um, from (2.16, 2.16) um |
-| Starting utilization | 54.0 %, scan flops included |
+| Die | 335.88 x 167.94 um (RTL `8669154`) |
+| Core | 331.56 x 163.62 um, from (2.16, 2.16) um |
+| Starting utilization | 53.9 % (RTL `8669154`), scan flops included |
 
 ## Targets
 
@@ -111,9 +115,9 @@ estimates of the routed result.
 | Setup, func cfg_clk, capture scan_clk | 0 ps | placement: +2,154 ps, +4,654 ps | same |
 | Setup, shift | 0 ps | sign-off: met at SS, TT and FF on the record-gate copies | `runs/signoff-5.rst` |
 | Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`); RTL `8669154`: -75.5 ps on 827 (-21.80 ns), link_clk -56.0 ps on 6 (`runs/route-16.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
-| Setup after global route, SS, func | 0 ps | committed flow: core_clk -35.8 ps on 15 endpoints (-0.27 ns), link_clk -4.4 ps on 10 (-0.03 ns); record-gate copies: -39.3 ps on 116, -27.8 ps on 10; repaired RTL `1dd7568`: core_clk -114.8 ps on 429 (-8.56 ns), link_clk +4.3 ps; retimed RTL `79a690b`: core_clk -53.5 ps on 47 (-1.15 ns), link_clk +21.2 ps, hold met at every corner; RTL `8669154` with the record-array padding: core_clk -30.0 ps on 33 (-0.34 ns), link_clk +26.3 ps, hold met at every corner (FF +9.6 ps) (`runs/route-16.rst`) | `runs/cts-11.rst`; `runs/cts-9.rst`; `runs/cts-13.rst` |
+| Setup after global route, SS, func | 0 ps | RTL `8669154`, flow `6df01e9`: core_clk -31.6 ps on 17 endpoints (-0.20 ns), link_clk +7.7 ps, hold met at SS, TT and FF (FF +10.0 ps); flow `978b72d`: -30.0 ps on 33 (-0.34 ns), link_clk +26.3 ps | `runs/route-18.rst`; `runs/route-17.rst` |
 | Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
-| Global-route overflow, detailed route violations | 0 | record-gate copies: global route 380, detailed route 9 (all on M3, after 10 rounds), all nets routed; committed flow: global route 0 (not yet routed) | `runs/cts-9.rst`; `runs/cts-11.rst` |
+| Global-route overflow, detailed route violations | 0 | RTL `8669154`: router's table 0 with the macro-edge keep-outs (422 without them); detailed route with flow `978b72d` stopped for lack of memory in round 43 with 12 left, all at the east edge of cell macro 8; with flow `6df01e9` 570 after round 8, still running. Last routed layout (record-gate copies): 9 after 10 rounds, all on M3 | `runs/route-18.rst`; `runs/route-17.rst`; `runs/signoff-5.rst` |
 | DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,770 hold cells (placement estimate, record-gate copies); shift mode +9.8 ps at FF after 531 more (`runs/cts-10.rst`); committed flow at global route, func: met at every corner, FF +8.2 ps | `runs/cts-9.rst`; `runs/cts-11.rst` |
 | core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 260.4 to 453.8 ps at SS (TT 204.7 to 365.7); tree stage on the placement estimate of `1dd7568`: flops 296.0 to 407.5 ps, and 288.4 to 394.7 ps with one buffer under gates of up to 32 registers (`runs/cts-13.rst`) | `make clock-report` on `runs/route-12.rst` |
@@ -138,34 +142,22 @@ estimates of the routed result.
 
 ## What is open
 
-- The repaired RTL has not been routed. Its first layout (RTL `1dd7568`,
-  `runs/cts-13.rst`) reached global route with `core_clk` at -114.8 ps
-  after the repair on the global routes (-8.56 ns on 429 endpoints),
-  `link_clk` +4.3 ps, hold met at every corner, an overflow of 17 and
-  slew misses of up to 512.1 ps on the next-cell table's multiplexer
-  inputs; it was stopped before detailed route. The retiming of its loader
-  paths (`79a690b`) brings the tree stage back to -85.2 ps on 311
-  endpoints (-4.76 ns; it was -207.9 ps on 1,040), and global route to
-  -53.5 ps on 47 endpoints (-1.15 ns), `link_clk` +21.2 ps, hold met at
-  every corner, overflow 1 and five slew misses up to 409.7 ps
-  (`runs/cts-13.rst`); it has not been routed. Two paths it leaves are
-  deep or weak at synthesis: `tlp_queues.pop_hdr` through the link-row
-  read and stamp select to the head-order compare (24 cells, +243.9 ps
-  unplaced), and the enqueue stamp into the 128 link rows, which ABC drives
-  from one INVx1 with 130 loads (-173.2 ps unplaced), left to the repair
-  at placement.
-- Detailed route. The retimed RTL (`runs/route-15.rst`) stalled over the
-  release-record array: 854 violations in round 13 with the tree stage of
-  `8d73ef5`, and 195 in round 23 with clock cells moved out of full bins,
-  when the session ended, nearly all in the array's two 40 um tiles on M2
-  to M4, with no overflow there at global route. The record array's cells
-  now get one site of padding either side from placement on
-  (`runs/route-16.rst`); a global-route derate over the array was tried
-  and taken out, since it overflowed inside the array and cost 500 ps of
-  setup. The layout of `8669154` came down to 16 violations in round 30, against
-  854 in round 12 before: 15 M4 spacing at the east edge of cell macro 8
-  of both banks, next to its obstruction, and one M3 spacing to a VDD via
-  stack.
+- The repaired RTL (`8669154`) has not been routed to the end, so it has
+  no extraction, ECO, stream or sign-off. At global route it misses setup
+  by 31.6 ps on 17 `core_clk` endpoints (`runs/route-18.rst`).
+- Detailed route. The release-record array, where earlier routes stalled
+  (`runs/route-15.rst`), now routes clean once its cells get one site of
+  padding either side (`runs/route-16.rst`). What the router could not
+  mend in `runs/route-16.rst` and `runs/route-17.rst` lay at the east edge
+  of cell macro 8: a grid strap pair starts 0.094 um past the edge, and
+  global route dropped nets from M6 over the macro into the gap. The
+  keep-outs of `6df01e9` close that gap and the macros' pinless M4 strip
+  from global route on (`runs/route-18.rst`); with them the router's table
+  reads no overflow, but its congestion report of the first route lists
+  6,456 bins over capacity, most of them over and east of cell macro 8.
+  Its detailed route had 570 violations after round 8, more than the run
+  without the keep-outs (326), 122 of them beside cell macro 8, and was
+  still running when this was written.
 - Weaknesses found while repairing the RTL, not mended:
   - The read-wait rule of the queues still counts an entry as non-posted
     after its read has been accepted, so younger TLPs can pass a waiting
@@ -264,9 +256,11 @@ estimates of the routed result.
   too.
 - LVS: two shorts to the supplies, which are the detailed route's M3
   shorts beside the grid's via stacks (`runs/signoff-5.rst`). The router
-  had stopped after 10 rounds; it now runs to 64, not yet run. A stage
-  that let the router run on over the routed database stopped with
-  DRT-1231 (a pin without an access point) in its first round.
+  had stopped after 10 rounds; it now runs up to 64, and on the repaired
+  RTL the M3 shorts beside the via stacks were gone by round 41
+  (`runs/route-17.rst`). A stage that let the router run on over the
+  routed database stopped with DRT-1231 (a pin without an access point)
+  in its first round.
 - Electrical: sign-off wanted a buffer on the `core_clk` and `link_clk`
   ports. One now stands on each (`runs/cts-13.rst`), not yet seen at
   sign-off.
