@@ -90,12 +90,22 @@ Detailed route
 --------------
 
 Violations after each round, as far as the run had come when this record
-was written (round 8 at 03:05, started 01:36): 99,380 / 34,848 / 33,360 /
-5,660 / 2,253 / 1,435 / 1,004 / 797 / 570. Against route-17 (97,438 /
-32,243 / 30,527 / 4,855 / 2,177 / 988 / 651 / 401 / 326) every round is
-higher, and the share beside cell macro 8 (x 300 to 320 um, y 45 to 125
-um) is 122 of the 570 after round 8 against 95 of 326 there. The keep-outs
-have not thinned the traffic at that edge so far.
+was written (round 12 at 03:25, started 01:36): 99,380 / 34,848 / 33,360 /
+5,660 / 2,253 / 1,435 / 1,004 / 797 / 570 / 379 / 220 / 166 / 137.
+Against route-17 (97,438 / 32,243 / 30,527 / 4,855 / 2,177 / 988 / 651 /
+401 / 326 / 227 / 132 / 97 / 87) every round is higher.
+
+After round 12 (``5_route_drc.rpt-12.rpt``), 88 of the 137 lie in the
+20 um tile east of and over cell macro 8 (x 300 to 320 um), in both banks,
+against 48 of 87 in route-17 after the same round; most are M6 shorts and
+M6 spacing (54 of the 137 in all). The release-record array holds 33
+(M3 spacing and shorts). The keep-outs removed the M4 and M5 markers in
+the gap but not the cause: the M6 routes over the macro still end at its
+east edge, where the strap pair's via stacks take M6 tracks, and with the
+gap closed they must climb past the pair on M6 before they can drop. The
+first route's congestion report, which drew a block of full bins over
+and east of cell macro 8, foretold it; the router's table, which read no
+overflow, did not.
 
 Not done
 --------
