@@ -159,8 +159,8 @@ estimates of the routed result.
   without the keep-outs (87), 88 of them over and east of cell macro 8,
   mostly M6 shorts where the routes over the macro end at the strap
   pair's via stacks, and was still running when this was written. The
-  cause lies in the floorplan: the last macro column ends one strap pair
-  short of the traffic that crosses it on M6.
+  next change belongs to the floorplan (the traffic that crosses the last
+  macro on M6, and the strap pair beside its edge); it has not been tried.
 - Weaknesses found while repairing the RTL, not mended:
   - The read-wait rule of the queues still counts an entry as non-posted
     after its read has been accepted, so younger TLPs can pass a waiting
