@@ -90,22 +90,33 @@ Detailed route
 --------------
 
 Violations after each round, as far as the run had come when this record
-was written (round 12 at 03:25, started 01:36): 99,380 / 34,848 / 33,360 /
-5,660 / 2,253 / 1,435 / 1,004 / 797 / 570 / 379 / 220 / 166 / 137.
-Against route-17 (97,438 / 32,243 / 30,527 / 4,855 / 2,177 / 988 / 651 /
-401 / 326 / 227 / 132 / 97 / 87) every round is higher.
+was written (round 28 at 03:56, started 01:36): 99,380 / 34,848 / 33,360 /
+5,660 / 2,253 / 1,435 / 1,004 / 797 / 570 / 379 / 220 / 166 / 137 / 117 /
+62 / 59 / 59 / 61 / 44 / 40 / 38 / 38, then 8 in rounds 22 to 26 and 7 in
+rounds 27 and 28. Against route-17 (97,438 / 32,243 / 30,527 / 4,855 /
+2,177 / 988 / 651 / 401 / 326 / 227 / 132 / 97 / 87 ... 13 from round 21,
+12 in round 41) the first 20 rounds are higher and the plateau lower.
 
-After round 12 (``5_route_drc.rpt-12.rpt``), 88 of the 137 lie in the
-20 um tile east of and over cell macro 8 (x 300 to 320 um), in both banks,
-against 48 of 87 in route-17 after the same round; most are M6 shorts and
-M6 spacing (54 of the 137 in all). The release-record array holds 33
-(M3 spacing and shorts). The keep-outs removed the M4 and M5 markers in
-the gap but not the cause: the M6 routes over the macro still end at its
-east edge, where the strap pair's via stacks take M6 tracks, and with the
-gap closed they must climb past the pair on M6 before they can drop. The
-first route's congestion report, which drew a block of full bins over
-and east of cell macro 8, foretold it; the router's table, which read no
-overflow, did not.
+After round 12 (``5_route_drc.rpt-12.rpt``), 88 of the 137 lay in the
+20 um tile over and east of cell macro 8 (x 300 to 320 um), in both banks,
+against 48 of 87 in route-17 after the same round; the release-record
+array held 33. After round 28 (``5_route_drc.rpt-28.rpt``) 7 are left::
+
+    Metal Spacing M6  (310.155, 53.920)-(310.365, 53.938)  g_next[104].next_cell[7] / VDD
+    Metal Spacing M6  (310.155, 54.382)-(310.365, 54.400)  _128581_ / VDD
+    Metal Spacing M6  (310.155, 64.382)-(310.365, 64.384)  net13558 / VDD
+    Metal Spacing M6  (310.443, 59.382)-(310.653, 59.392)  _128204_ / VSS
+    Metal Spacing M6  (310.155,114.382)-(310.365,114.432)  g_next[203].next_cell[1] / VDD
+    Short         M6  (310.155,114.368)-(310.365,114.382)  _129440_ / VDD
+    Metal Spacing M3  (175.446, 18.883)-(175.449, 18.917)  _010027_ / VSS
+
+Six of them are M6 wires against the M6 landing pads (0.21 x 0.44 um) of
+the via stacks that join the M5 strap pair east of cell macro 8 to the M8
+straps, every 5 um in y. The keep-outs removed every M4 and M5 marker in
+the gap; the M6 routes over the macro still pass those pads with no track
+to spare. The first route's congestion report, which drew a block of full
+bins over and east of cell macro 8, pointed there; the router's table,
+which read no overflow, did not.
 
 Not done
 --------
