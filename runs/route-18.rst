@@ -90,29 +90,33 @@ Detailed route
 --------------
 
 Violations after each round, as far as the run had come when this record
-was written (round 28 at 03:56, started 01:36): 99,380 / 34,848 / 33,360 /
-5,660 / 2,253 / 1,435 / 1,004 / 797 / 570 / 379 / 220 / 166 / 137 / 117 /
-62 / 59 / 59 / 61 / 44 / 40 / 38 / 38, then 8 in rounds 22 to 26 and 7 in
-rounds 27 and 28. Against route-17 (97,438 / 32,243 / 30,527 / 4,855 /
+was written (round 42 at 04:16, started 01:36; round 43 had run for 10
+minutes at 04:26): 99,380 / 34,848 / 33,360 / 5,660 / 2,253 / 1,435 /
+1,004 / 797 / 570 / 379 / 220 / 166 / 137 / 117 / 62 / 59 / 59 / 61 / 44 /
+40 / 38 / 38, then 8 in rounds 22 to 26, 7 in rounds 27 to 31, and 6 from
+round 32 on but for 19 in round 33. Against route-17 (97,438 / 32,243 / 30,527 / 4,855 /
 2,177 / 988 / 651 / 401 / 326 / 227 / 132 / 97 / 87 ... 13 from round 21,
 12 in round 41) the first 20 rounds are higher and the plateau lower.
 
 After round 12 (``5_route_drc.rpt-12.rpt``), 88 of the 137 lay in the
 20 um tile over and east of cell macro 8 (x 300 to 320 um), in both banks,
 against 48 of 87 in route-17 after the same round; the release-record
-array held 33. After round 28 (``5_route_drc.rpt-28.rpt``) 7 are left::
+array held 33. After round 28 (``5_route_drc.rpt-28.rpt``) 7 were left,
+one of them M3 spacing to VSS in the array, and after round 42
+(``5_route_drc.rpt-42.rpt``) 6, all on M6 within 0.8 um of the east edge
+of cell macro 8::
 
-    Metal Spacing M6  (310.155, 53.920)-(310.365, 53.938)  g_next[104].next_cell[7] / VDD
+    Metal Spacing M6  (310.155, 53.920)-(310.365, 53.938)  g_next[82].next_cell[4] / VDD
     Metal Spacing M6  (310.155, 54.382)-(310.365, 54.400)  _128581_ / VDD
-    Metal Spacing M6  (310.155, 64.382)-(310.365, 64.384)  net13558 / VDD
-    Metal Spacing M6  (310.443, 59.382)-(310.653, 59.392)  _128204_ / VSS
     Metal Spacing M6  (310.155,114.382)-(310.365,114.432)  g_next[203].next_cell[1] / VDD
     Short         M6  (310.155,114.368)-(310.365,114.382)  _129440_ / VDD
-    Metal Spacing M3  (175.446, 18.883)-(175.449, 18.917)  _010027_ / VSS
+    Short         M6  (310.133, 64.640)-(310.571, 64.672)  _126659_ / net13558
+    Short         M6  (310.517, 58.624)-(310.787, 58.656)  g_next[104].next_cell[7] / g_next[106].next_cell[3]
 
-Six of them are M6 wires against the M6 landing pads (0.21 x 0.44 um) of
+Four of them are M6 wires against the M6 landing pads (0.21 x 0.44 um) of
 the via stacks that join the M5 strap pair east of cell macro 8 to the M8
-straps, every 5 um in y. The keep-outs removed every M4 and M5 marker in
+straps, every 5 um in y, and the two shorts between signal nets lie beside such
+pads. The keep-outs removed every M4 and M5 marker in
 the gap; the M6 routes over the macro still pass those pads with no track
 to spare. The first route's congestion report, which drew a block of full
 bins over and east of cell macro 8, pointed there; the router's table,

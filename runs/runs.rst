@@ -701,11 +701,11 @@ and DRC need routing.
      - *Detailed route of the lapse-repaired RTL with the macro strip closed*
    * - keep-outs on M4 and M5 along the macro edges from global route on
      - ``8669154``
-     - detailed route, round 28 of up to 64 when recorded
+     - detailed route, round 43 of up to 64 when recorded
      - -31.6 global route
      - -203
      - FF +10.0
      - 0 in the router's table at every route; 6,456 bins in the first route's congestion report
-     - 7 (round 28), 6 of them M6 against the via-stack pads east of cell macro 8
+     - 6 (rounds 32 to 42), all M6 beside the via-stack pads east of cell macro 8
      - 145,392 synthesized
      - *Detailed route with keep-outs along the macro edges*

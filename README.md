@@ -36,7 +36,7 @@ constraints pass sign-off's early check. Its detailed route was running
 when this README was written. The run before it (`runs/route-17.rst`,
 flow `978b72d`) was down to 12 violations in round 41, all at the east
 edge of cell macro 8, when it was stopped for lack of memory; with the
-keep-outs the route was at 7 in round 28.
+keep-outs the route held 6 from round 32 to 42.
 
 Since the first layout, each change traced to a report:
 
@@ -118,7 +118,7 @@ estimates of the routed result.
 | Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`); RTL `8669154`: -75.5 ps on 827 (-21.80 ns), link_clk -56.0 ps on 6 (`runs/route-16.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
 | Setup after global route, SS, func | 0 ps | RTL `8669154`, flow `6df01e9`: core_clk -31.6 ps on 17 endpoints (-0.20 ns), link_clk +7.7 ps, hold met at SS, TT and FF (FF +10.0 ps); flow `978b72d`: -30.0 ps on 33 (-0.34 ns), link_clk +26.3 ps | `runs/route-18.rst`; `runs/route-17.rst` |
 | Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
-| Global-route overflow, detailed route violations | 0 | RTL `8669154`: router's table 0 with the macro-edge keep-outs (422 without them); detailed route with flow `978b72d` stopped for lack of memory in round 43 with 12 left, all at the east edge of cell macro 8; with flow `6df01e9` 7 after round 28 (13 without the keep-outs), 6 of them M6 against the via-stack pads of the strap pair east of cell macro 8, still running. Last routed layout (record-gate copies): 9 after 10 rounds, all on M3 | `runs/route-18.rst`; `runs/route-17.rst`; `runs/signoff-5.rst` |
+| Global-route overflow, detailed route violations | 0 | RTL `8669154`: router's table 0 with the macro-edge keep-outs (422 without them); detailed route with flow `978b72d` stopped for lack of memory in round 43 with 12 left, all at the east edge of cell macro 8; with flow `6df01e9` 6 from round 32 to round 42 (12 or 13 without the keep-outs), all M6 beside the via-stack pads of the strap pair east of cell macro 8, still running. Last routed layout (record-gate copies): 9 after 10 rounds, all on M3 | `runs/route-18.rst`; `runs/route-17.rst`; `runs/signoff-5.rst` |
 | DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,770 hold cells (placement estimate, record-gate copies); shift mode +9.8 ps at FF after 531 more (`runs/cts-10.rst`); committed flow at global route, func: met at every corner, FF +8.2 ps | `runs/cts-9.rst`; `runs/cts-11.rst` |
 | core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 260.4 to 453.8 ps at SS (TT 204.7 to 365.7); tree stage on the placement estimate of `1dd7568`: flops 296.0 to 407.5 ps, and 288.4 to 394.7 ps with one buffer under gates of up to 32 registers (`runs/cts-13.rst`) | `make clock-report` on `runs/route-12.rst` |
@@ -156,10 +156,9 @@ estimates of the routed result.
   from global route on (`runs/route-18.rst`); with them the router's table
   reads no overflow, but its congestion report of the first route lists
   6,456 bins over capacity, most of them over and east of cell macro 8.
-  Its detailed route came down to 7 violations by round 28 (route-17
-  kept 12 or 13): six M6 wires against the M6 landing pads of the via
-  stacks that join that strap pair to the M8 straps, and one M3 spacing to
-  VSS in the release-record array. It was still running when this was
+  Its detailed route came down to 6 violations by round 32 and held them
+  to round 42 (route-17 kept 12 or 13), all M6 wires at the M6 landing
+  pads of the via stacks that join that strap pair to the M8 straps. It was still running when this was
   written. What would clear the pads, room for the M6 routes over the last
   macro or no strap pair beside its edge, is a floorplan change and has
   not been tried.
