@@ -38,7 +38,7 @@ ROUTE_THREADS = 12
 route: $(BUILD)/5_route.odb
 
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb FORCE
-	$(call stamp,$(BUILD)/5_1_grt.odb flow/platform.tcl flow/timing.tcl flow/macro_edges.tcl flow/route.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/5_1_grt.odb flow/platform.tcl flow/timing.tcl flow/macro_edges.tcl flow/strap_stacks.tcl flow/route.tcl,$(ROUTE_THREADS))
 
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@

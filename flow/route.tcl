@@ -1,10 +1,14 @@
 source [file join [file dirname [info script]] platform.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] macro_edges.tcl]
+source [file join [file dirname [info script]] strap_stacks.tcl]
 
 read_db $::env(BUILD)/5_1_grt.odb
 set_dont_use $dont_use
 source $platform/setRC.tcl
+
+# the grid's M5 to M8 stacks beside the macro edges that the keep-outs close
+remove_macro_edge_stacks
 
 # detailed route
 # Signals on M2 to M7, as in global route; the router reaches the cells' M1
