@@ -44,11 +44,21 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	@rm -f $@
 	$(call run,openroad -no_init -no_splash -threads $(ROUTE_THREADS) -exit flow/route.tcl,5_route)
 
+# what detailed route left: a signal wire against a grid stack loses the stack
+route-fix: $(BUILD)/5_route_fix.odb
+
+$(STAMPS)/route_fix: $(BUILD)/5_route.odb FORCE
+	$(call stamp,$(BUILD)/5_route.odb $(REPORTS)/5_route_drc.rpt flow/platform.tcl flow/route_fix.tcl)
+
+$(BUILD)/5_route_fix.odb: $(STAMPS)/route_fix
+	@rm -f $@
+	$(call run,$(OPENROAD) flow/route_fix.tcl,5_route_fix)
+
 # repair on the routed parasitics by threshold swaps, which change no wire
 eco: $(BUILD)/5_2_eco.odb
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb FORCE
-	$(call stamp,$(BUILD)/5_route.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/eco_spef.tcl flow/vt_swap.tcl flow/eco.tcl $(SDC_FILES))
+$(STAMPS)/eco: $(BUILD)/5_route_fix.odb FORCE
+	$(call stamp,$(BUILD)/5_route_fix.odb flow/platform.tcl flow/timing.tcl flow/corners.tcl flow/eco_spef.tcl flow/vt_swap.tcl flow/eco.tcl $(SDC_FILES))
 
 $(BUILD)/5_2_eco.odb: $(STAMPS)/eco
 	@rm -f $@
@@ -134,7 +144,7 @@ $(REPORTS)/clock_report.txt: $(STAMPS)/clock_report
 	@cp $(LOGS)/clock_report.log $@
 	@cat $@
 
-.PHONY: cts grt route finish gds views sdc-views sdc-views-synth eco clock-report
+.PHONY: cts grt route route-fix finish gds views sdc-views sdc-views-synth eco clock-report
 
 # sign-off: the layout from scratch, the project's own checks on the final
 # netlist and database beside the sign-off run, recorded in runs/signoff.csv

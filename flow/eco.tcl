@@ -11,7 +11,7 @@ source [file join [file dirname [info script]] vt_swap.tcl]
 # every guide and ran out of memory (runs/eco-2.rst): what swaps cannot
 # mend is left for the stages before routing, and reported here.
 
-read_db $::env(BUILD)/5_route.odb
+read_db $::env(BUILD)/5_route_fix.odb
 set_dont_use $dont_use
 source $platform/setRC.tcl
 
