@@ -709,3 +709,13 @@ and DRC need routing.
      - 6 (rounds 32 to 42), all M6 beside the via-stack pads east of cell macro 8
      - 145,392 synthesized
      - *Detailed route with keep-outs along the macro edges*
+   * - M5-to-M8 grid stacks beside the macro edges removed before detailed route; route-fix stage; ECO, finishing, stream
+     - ``8669154``
+     - GDS
+     - -102.8 extracted, after the ECO
+     - -1,854
+     - FF -4.2 (2 endpoints, link_clk)
+     - as route-18 (same global-route database)
+     - 1 after 64 rounds (M3 against a grid stack), 0 after the route-fix stage; sign-off's routing and DRC checks pass, LVS clean
+     - 145,392 synthesized
+     - *Detailed route without the grid stacks beside the macro edges*

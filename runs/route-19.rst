@@ -1,0 +1,132 @@
+Detailed route without the grid stacks beside the macro edges
+============================================================
+
+RTL ``8669154``, flow of ``13279f0`` for detailed route and of the
+commit after it for the route-fix stage. The global-route database is
+the one of *Detailed route with keep-outs along the macro edges*
+(route-18): the build folder was copied with its stamps, and only the
+route stamp changed, so this run differs from route-18 from detailed
+route on. Twelve threads for detailed route, eight for the other stages,
+alone on the machine.
+
+The change
+----------
+
+``flow/strap_stacks.tcl``, called by detailed route before it starts:
+on each M5 strap that starts less than 1 um east of a macro's edge, over
+the macro's height, the stacks from M5 to the M8 mesh (VIA56, the M6 pad
+of 0.21 x 0.44 um that the grid adds, V6, V7) are removed. The straps keep
+their V5 connects to the M6 straps every 5.4 um, which join the M7 straps
+and the mesh as before. Found: VDD on 2 straps (east of cell macro 8 in
+both banks), VSS on 4 (cell macro 8 and cell macro 7 in both banks); 52
+via and pad shapes removed, 39 connects kept.
+
+Detailed route
+--------------
+
+Pin access 6 min, detail routing 1 h 52 min, peak 31.3 GB. Violations
+after each round:
+
+::
+
+    99,143 / 34,640 / 33,755 / 5,587 / 2,199 / 1,142 / 759 / 505 / 341 /
+    199 / 60 / 38 / 34 / 11 / 11 / 11 / 8 / 8 / 4 / 4 / 4 / 3 (rounds 21 to 26)
+    / 2 (27 to 31) / 1 from round 32 to the end (rounds 61 to 64 skipped)
+
+Against route-18 (99,380 / 34,848 / 33,360 / 5,660 / 2,253 / 1,435 /
+1,004 / 797 / 570 / 379 / 220 / 166 / 137 ...; 6 from round 32): after
+round 12, 34 violations (route-18: 137), 2 of them in the 20 um tile over
+and east of cell macro 8 (route-18: 88); none there from round 16 on.
+Wire length 1,948,493 um, 2,322,181 vias. Antenna check: no violation.
+
+The one violation left::
+
+    Metal Spacing M3  (131.958, 29.953)-(131.961, 29.987)  _012451_ / VDD
+
+``_012451_`` is the scan connection from ``g_record[5].record[19]`` to
+``g_record[5].record[13]`` in the release-record array; its M3 wire at
+x 131.949 um passes 3 nm from the M3 pad of the grid's stack from the M5
+strap at x 131.952 down to the M2 rail at y 29.97 um.
+
+Route fix
+---------
+
+``flow/route_fix.tcl`` (stage ``route-fix``, between detailed route and
+the ECO) reads the router's last report. A signal wire against a stack
+from an M5 strap to an M2 rail is the one kind that it repairs, by
+removing that stack whole; the rail keeps its stacks under the straps
+5.4 um to either side. Any other violation, a violation with no stack
+beside it, or a line of the report that it cannot read stops the stage
+without a database: run on a report with a signal-to-signal short, on one
+with a spacing marker 32 um from any stack and on one with an unreadable
+line, it stopped with those three errors.
+
+Here it removed the one stack (via4_5, VIA34, the M3 pad, VIA23 at
+x 131.952 to 132.168 um, y 29.953 to 29.987 um).
+
+ECO, finishing, stream
+----------------------
+
+On the extracted layout, before the ECO (``5_2_eco_before``)::
+
+    core_clk   wns   -115.4 ps  tns    -6305.6 ps  failing 227
+    link_clk   wns    -48.7 ps  tns      -48.7 ps  failing 1
+    FF  link_clk   hold wns   -5.4 ps  tns  -17.4 ps  failing 5
+
+After 220 threshold swaps (``5_2_eco_after``)::
+
+    core_clk   wns   -102.8 ps  tns    -2812.3 ps  failing 92
+    link_clk   wns     20.8 ps  tns        0.0 ps  failing 0
+    FF  link_clk   hold wns   -4.2 ps  tns   -8.1 ps  failing 2
+
+Finished database, by corner (``6_final_corners.txt``)::
+
+    SS  setup wns   -102.8 ps  tns    -1854.2 ps  failing 57
+    SS  hold  wns     21.7 ps  tns        0.0 ps  failing 0
+    TT  setup wns     69.7 ps  tns        0.0 ps  failing 0
+    TT  hold  wns     13.1 ps  tns        0.0 ps  failing 0
+    FF  setup wns    119.5 ps  tns        0.0 ps  failing 0
+    FF  hold  wns     -4.2 ps  tns       -8.1 ps  failing 2
+
+Design area 33,659 um2 (62 % of the core), 591,071 filler cells; the
+final database is 392.7 MB, the stream 325.6 MB (224 cells).
+
+Global route had read -31.6 ps on 17 endpoints; extraction reads -115.4
+on 227. The worst paths start at ``ingress_entries.load_hdr`` and
+``release_walker.pick_hdr`` and run through chains of five to seven
+synthesis buffers (BUFx2 and BUFx3, ten loads each, 40 to 110 ps a
+stage), and their launch clock arrives 50 to 75 ps after the capture
+clock (384 to 410 ps against 334 to 351 ps at SS). The two FF hold misses
+are on ``link_clk`` in the release-record array, from
+``handover_record[14]`` to ``g_record[76].record[14]`` (-4.2 ps) and its
+neighbour (-4.0 ps): the capture clock arrives 83 ps after the launch clock
+(336.5 against 253.3 ps), and no threshold swap on the two-cell path
+covers it.
+
+.. image:: route-19.png
+
+The picture is the finished DEF, fillers left out.
+
+Sign-off, layout checks
+-----------------------
+
+``signoff run signoff/delphos_vca.toml --only
+routing,lvs,drc,antenna,placement,macros,grid -j 6`` on this layout (a
+partial run, so no verdict of sign-off)::
+
+    PASS  grid         7 of 7 items
+    PASS  placement    4 of 4 items
+    PASS  macros       11 of 11 items
+    PASS  drc          3 of 3 items; the deck ran on 116 of the die's 578
+                       windows; 133,329 markers in 16 rules that stock
+                       blocks break too are not judged
+    N/A   antenna      the kit has no antenna rules
+    FAIL  routing      5 of 6 items; the one failure: nothing fails under
+                       the pending row delphos_vca:routing
+    FAIL  lvs          7 of 8 items; the one failure: nothing fails under
+                       the pending row delphos_vca:lvs; the GDS's metal and
+                       vias were traced to the cells' pins (the kit has no
+                       LVS deck), the macros taken as their LEF pins
+
+Routing and LVS find nothing wrong in the layout; both rows are removed
+from the pending list.
