@@ -130,3 +130,73 @@ partial run, so no verdict of sign-off)::
 
 Routing and LVS find nothing wrong in the layout; both rows are removed
 from the pending list.
+
+Sign-off, timing, power and logic checks
+----------------------------------------
+
+``--only slack,clocks,electrical,corners,parasitics,power,ir -j 6`` and
+``--only lock,size,equiv,rtl,structure,crossings,gatesim -j 4`` on the same
+layout, beside the layout run::
+
+    PASS  parasitics, corners, power
+    OPEN  slack        59 of 66: setup func/SS and capture/SS -102.8 ps,
+                       93 of 73,559 endpoints, -2.879 ns; hold func/FF and
+                       capture/FF -4.2 ps (2); shift hold -40.6 ps at SS
+                       (61), -16.6 ps at TT (28), -22.4 ps at FF (177)
+    OPEN  electrical   10 of 19: slew 18 pins over at SS, 6 at TT, 7 at FF
+                       in every mode, worst next_cell_muxes.mux_290/A
+                       420.4 ps (at most 320)
+    PASS  lock, size, structure, equiv (scan_en at 0), crossings, rtl
+    FAIL  gatesim      23 of 24: final/test=model_cases from seed 3,
+                       "preferred offers after a lapse: offers lapsing in
+                       cycles 17654 and 17655 were made again in 17661 and
+                       17664, not 6 cycles later"
+
+The same run passes on the synthesized netlist from the same start and on
+the final netlist from the other two random starts and from all ones. The
+two netlists are proved equal with ``scan_en`` at 0, so the difference is
+in the initial values of registers that reset does not clear; the cause
+was not traced when this was recorded.
+
+The clocks and ir checks were still waiting behind the constraint audit
+of the first mode (one thread, one to two hours a mode) when this was
+recorded. Function checks (design, bench, coverage, mutants) were not
+run again: no RTL, bench or design.json file has changed since they
+passed at ``0a44578``.
+
+Clock report
+------------
+
+``make clock-report`` on the finished database, at SS (ps after the port)::
+
+    core_clk  sinks 25,516  302.0 to 422.8  skew 120.8  OCC 63.5  macro lead -46.6 to 72.7
+    link_clk  sinks  9,450  260.4 to 471.4  skew 211.0  OCC 65.7  macro lead  44.0 to 67.3
+    cfg_clk   sinks    133  543.4 to 590.7  skew  47.3
+
+It fails on insertion, skew, OCC and lead for both fast clocks at SS.
+
+Wire capacitance at global route
+--------------------------------
+
+``scripts/rc_correlation.tcl`` on ``5_route.odb`` (guides kept) and the
+ECO's SPEF, one net in ten::
+
+    17,628 nets: placement 31,768 fF, global route 36,205 fF, extracted 38,590 fF
+    least squares: extracted = 1.271 x placement -0.101 fF
+                   extracted = 1.145 x global route -0.163 fF
+    worst setup at SS: placement estimate -88.7 ps, global route -31.6 ps,
+                       extracted -115.4 ps
+
+By extracted capacitance the ratio to the global-route estimate runs from
+1.04 (1 to 3 fF) to 1.18 (10 to 30 fF) and 1.29 (above 30 fF). The
+global-route stage repairs on the kit's layer values, which the routed
+wires exceed, so it stopped at -31.6 ps where the layout needed more.
+
+Not done
+--------
+
+- No whole sign-off run; the clocks, ir, sdc, constrained and exceptions
+  checks of this layout were not read.
+- ``make views`` and the SDC views of the routed layout were not run.
+- The own checks of ``make signoff`` on the final netlist (OCC, scan
+  shift, reset, SLVT share) were not run on this layout.

@@ -11,7 +11,7 @@ The block is flat (`delphos_vca`) in ASAP7, with 21 `fakeregfile_128x64`
 and 2 `fakeram7_64x28` macros, and is implemented with the project's own
 Yosys and OpenROAD flow.
 
-![Global-route database of RTL 8669154 with the keep-outs along the macro edges (runs/route-18.rst)](runs/route-18.png)
+![Finished layout of RTL 8669154, fillers left out (runs/route-19.rst)](runs/route-19.png)
 
 The design is **not signed off**. The RTL has been repaired since its last
 layout: a non-posted TLP no longer passes a posted one because of its RO
@@ -25,18 +25,19 @@ the lapsed one. Each repair came with a bench check that fails on the RTL before
 it. The Gray counts between `core_clk` and `link_clk` are now bounded by
 941 ps both ways, and the views stage writes an SDC for each mode.
 
-The last whole sign-off run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of
-the RTL of `6940e01` and the flow of `9b66cf8`; the routed-layout figures
-in the tables below come from that layout unless they name another run.
-The RTL of `8669154` has not yet been through detailed route to the end.
-With the flow of `6df01e9` it reads, at global route, `core_clk` -31.6 ps
-on 17 endpoints (-0.20 ns), `link_clk` +7.7 ps, hold met at SS, TT and FF,
-and no overflow in the router's table (`runs/route-18.rst`); its
-constraints pass sign-off's early check. Its detailed route was running
-when this README was written. The run before it (`runs/route-17.rst`,
-flow `978b72d`) was down to 12 violations in round 41, all at the east
-edge of cell macro 8, when it was stopped for lack of memory; with the
-keep-outs the route held 6 from round 32 to 42.
+The RTL of `8669154` has been taken to GDS (`runs/route-19.rst`, flow of
+`a31879e`). Its detailed route left one violation, which the route-fix
+stage removed, and sign-off's routing, DRC, LVS, grid, placement and macro
+checks pass on the layout. Sign-off's timing, power and logic checks were
+run on it as partial runs: setup misses by 102.8 ps at SS on 93 endpoints
+in func and capture, hold by 4.2 ps at FF on 2 endpoints in func and by up
+to 40.6 ps in shift, 18 pins are over the slew limit at SS, and the
+gate-level bench fails one of its 24 runs on the final netlist. The clock,
+drop and constraint-audit checks had not ended when this README was
+written, and no whole sign-off run has been made of this layout. The last
+whole run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of the RTL of
+`6940e01`. Routed-layout figures in the tables below come from route-19
+unless they name another run.
 
 Since the first layout, each change traced to a report:
 
@@ -77,6 +78,13 @@ Since the first layout, each change traced to a report:
   OCC's mux and the OCC flops' buffer, and the tree's buffers that drive
   only registers are sized by their load instead of all being BUFx16f
   (`runs/cts-13.rst`).
+- Detailed route starts without the grid's stacks from M5 to the M8 mesh
+  on the straps that start less than 1 um east of a cell macro, over the
+  macro's height; route-18 had kept its last 6 violations at their M6
+  pads (`runs/route-19.rst`).
+- A route-fix stage on the routed database removes a grid stack from an
+  M5 strap to an M2 rail that a signal wire runs against, and stops on any
+  other violation the router leaves (`runs/route-19.rst`).
 
 ## RTL freeze
 
@@ -117,18 +125,18 @@ estimates of the routed result.
 | Setup, shift | 0 ps | sign-off: met at SS, TT and FF on the record-gate copies | `runs/signoff-5.rst` |
 | Setup after the clock tree, SS, func | 0 ps | calibrated estimate: core_clk -86.0 ps on 565 endpoints, link_clk -31.6 ps on 23 (record-gate copies); with the tree-stage repair now committed -98.3 ps on 149 (-2.12 ns against -8.01 ns), -22.7 ps on 20; repaired RTL `1dd7568`: core_clk -207.9 ps on 1,040; retimed RTL `79a690b`: -85.2 ps on 311 (-4.76 ns), link_clk -23.7 ps on 1 (`runs/cts-13.rst`); RTL `8669154`: -75.5 ps on 827 (-21.80 ns), link_clk -56.0 ps on 6 (`runs/route-16.rst`) | `runs/cts-9.rst`; `runs/cts-10.rst` |
 | Setup after global route, SS, func | 0 ps | RTL `8669154`, flow `6df01e9`: core_clk -31.6 ps on 17 endpoints (-0.20 ns), link_clk +7.7 ps, hold met at SS, TT and FF (FF +10.0 ps); flow `978b72d`: -30.0 ps on 33 (-0.34 ns), link_clk +26.3 ps | `runs/route-18.rst`; `runs/route-17.rst` |
-| Setup and hold on the routed layout | 0 ps | sign-off, record-gate copies: setup at SS -107.1 ps on 64 endpoints (-2.11 ns) in func and capture; hold -7.0 ps at SS (3), -10.4 ps at TT (10), -21.8 ps at FF (82) in func; shift hold -69.8 ps at SS (138), -49.9 ps at FF (831), shift removal -22.8 ps on the reset synchronizers | `runs/signoff-5.rst` |
-| Global-route overflow, detailed route violations | 0 | RTL `8669154`: router's table 0 with the macro-edge keep-outs (422 without them); detailed route with flow `978b72d` stopped for lack of memory in round 43 with 12 left, all at the east edge of cell macro 8; with flow `6df01e9` 6 from round 32 to round 42 (12 or 13 without the keep-outs), all M6 beside the via-stack pads of the strap pair east of cell macro 8, still running. Last routed layout (record-gate copies): 9 after 10 rounds, all on M3 | `runs/route-18.rst`; `runs/route-17.rst`; `runs/signoff-5.rst` |
-| DRC, LVS | clean | record-gate copies: DRC clean in the 113 of 561 windows the deck ran on (markers in 16 rules that stock blocks break too are not judged); LVS 2 shorts to the supplies, the router's M3 shorts | `runs/signoff-5.rst` |
+| Setup and hold on the routed layout | 0 ps | sign-off's slack check on route-19: setup at SS -102.8 ps on 93 endpoints (-2.88 ns) in func and capture, met at TT and FF; hold in func and capture -4.2 ps at FF on 2 endpoints, met at SS and TT; shift hold -40.6 ps at SS (61), -16.6 ps at TT (28), -22.4 ps at FF (177); record-gate copies: setup -107.1 ps on 64, shift hold -69.8 ps at SS | `runs/route-19.rst`; `runs/signoff-5.rst` |
+| Global-route overflow, detailed route violations | 0 | RTL `8669154`: router's table 0 with the macro-edge keep-outs (422 without them); detailed route 1 after 64 rounds with the grid stacks beside the macro edges removed (6 with them, route-18), 0 after the route-fix stage; sign-off's routing check passes | `runs/route-19.rst`; `runs/route-18.rst` |
+| DRC, LVS | clean | route-19: DRC clean in the 116 of 578 windows the deck ran on (133,329 markers in 16 rules that stock blocks break too are not judged); LVS clean, traced from the GDS's metal and vias to the cells' pins (the kit has no LVS deck) | `runs/route-19.rst` |
 | Hold after the clock tree, SS, TT, FF | 0 ps | +10.0 ps after 5,770 hold cells (placement estimate, record-gate copies); shift mode +9.8 ps at FF after 531 more (`runs/cts-10.rst`); committed flow at global route, func: met at every corner, FF +8.2 ps | `runs/cts-9.rst`; `runs/cts-11.rst` |
-| core_clk insertion, every sink | 280 to 350 ps | routed, extracted: 260.4 to 453.8 ps at SS (TT 204.7 to 365.7); tree stage on the placement estimate of `1dd7568`: flops 296.0 to 407.5 ps, and 288.4 to 394.7 ps with one buffer under gates of up to 32 registers (`runs/cts-13.rst`) | `make clock-report` on `runs/route-12.rst` |
-| link_clk insertion | at most 350 ps | routed: 457.4 ps at SS | same |
-| Skew per domain | 80 ps | routed: core_clk 193.4 ps, link_clk 199.1 ps, cfg_clk 42.7 ps at SS; committed tree on the placement estimate core_clk 266.7 to 380.3 ps with 113.6 ps of skew, link_clk up to 372.4 ps with 118.2 ps; repaired RTL at global route core_clk 106.9 ps, link_clk 146.9 ps (`runs/cts-13.rst`) | same; `runs/cts-11.rst` |
-| OCC share of insertion | 50 ps | routed: core_clk 68.1 ps, link_clk 65.5 ps at SS; committed tree on the placement estimate 46.3 and 46.8 ps; repaired RTL with the port buffers, global-route parasitics: 63.8 and 64.4 ps | same; `runs/cts-11.rst`; `runs/cts-13.rst` |
-| Clock-pin slew at TT | 60 ps | routed record-gate copies: 201.9 ps, 6,375 of 33,598 pins over; committed tree on the placement estimate 38.7 ps, none over | `runs/signoff-5.rst`; `runs/cts-11.rst` |
-| SRAM clock pins ahead of their flops | 40 to 60 ps | routed: core_clk 54.4 to 83.4 ps, link_clk 53.9 to 79.6 ps at SS | same |
+| core_clk insertion, every sink | 280 to 350 ps | route-19, extracted: 302.0 to 422.8 ps at SS (TT 238.0 to 337.1); record-gate copies 260.4 to 453.8 ps | `make clock-report` on `runs/route-19.rst`; `runs/route-12.rst` |
+| link_clk insertion | at most 350 ps | route-19: 471.4 ps at SS (TT 378.8) | same |
+| Skew per domain | 80 ps | route-19 at SS: core_clk 120.8 ps, link_clk 211.0 ps, cfg_clk 47.3 ps; record-gate copies 193.4, 199.1 and 42.7 ps | same |
+| OCC share of insertion | 50 ps | route-19 at SS: core_clk 63.5 ps, link_clk 65.7 ps | same |
+| Clock-pin slew at TT | 60 ps | route-19 not yet read (sign-off's clocks check had not ended); routed record-gate copies: 201.9 ps, 6,375 of 33,598 pins over; committed tree on the placement estimate 38.7 ps, none over | `runs/signoff-5.rst`; `runs/cts-11.rst` |
+| SRAM clock pins ahead of their flops | 40 to 60 ps | route-19 at SS: core_clk -46.6 to 72.7 ps, link_clk 44.0 to 67.3 ps | same |
 | SLVT share | at most 35 % | 16.9 % of 156,325 instances in the final netlist | `make check-slvt` in `make signoff`, `runs/signoff-5.rst` |
-| Static IR drop per rail | 3 % | sign-off: VDD 1.40 % (9.8 mV), VSS 1.17 % (8.2 mV) on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-5.rst` |
+| Static IR drop per rail | 3 % | route-19 not yet read (sign-off's ir check had not ended); record-gate copies: VDD 1.40 % (9.8 mV), VSS 1.17 % (8.2 mV) on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-5.rst` |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `79a690b` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9402, on 512-byte writes sent in order within the receive credits (0.9168 on the RTL before the refill repair) | bench `workload`, `79a690b` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.9991 | bench `workload`, `79a690b` |
@@ -136,32 +144,32 @@ estimates of the routed result.
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
 | Bench, coverage, mutants | pass | pass: 12 runs (67 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants` at `0a44578` |
-| Gate-level bench | pass | pass on the final netlist of RTL `6940e01` | `runs/signoff-5.rst` |
-| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of RTL `6940e01`; 108 of 105,278 rtl compare points rest on random cycles | `runs/signoff-5.rst` |
-| Clock-domain crossings and port structure | pass | pass on the final netlist of RTL `6940e01` (two tables listed as other, not verified) | `runs/signoff-5.rst` |
+| Gate-level bench | pass | fails 1 of 24 runs on the final netlist of route-19: `model_cases` from the third random start (two offers that lapsed were made again 7 and 9 cycles later, not 6); the same start passes on the synthesized netlist, as do the other 23 runs; record-gate copies passed | sign-off's gatesim check, `runs/route-19.rst` |
+| Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of route-19 (equiv with `scan_en` at 0) | `runs/route-19.rst` |
+| Clock-domain crossings and port structure | pass | pass on the final netlist of route-19 (two tables listed as other, not verified) | `runs/route-19.rst` |
 | Instances | about 48,000 planned | 145,392 at `PENDING_ENTRIES` = 2 (135,771 logic cells, size check 144,000) | synthesis of `8669154`; choice in `runs/synth-size.rst` |
 
 ## What is open
 
-- The repaired RTL (`8669154`) has not been routed to the end, so it has
-  no extraction, ECO, stream or sign-off. At global route it misses setup
-  by 31.6 ps on 17 `core_clk` endpoints (`runs/route-18.rst`).
-- Detailed route. The release-record array, where earlier routes stalled
-  (`runs/route-15.rst`), keeps one or two violations in the late rounds
-  once its cells get one site of padding either side (`runs/route-16.rst`). What the router could not
-  mend in `runs/route-16.rst` and `runs/route-17.rst` lay at the east edge
-  of cell macro 8: a grid strap pair starts 0.094 um past the edge, and
-  global route dropped nets from M6 over the macro into the gap. The
-  keep-outs of `6df01e9` close that gap and the macros' pinless M4 strip
-  from global route on (`runs/route-18.rst`); with them the router's table
-  reads no overflow, but its congestion report of the first route lists
-  6,456 bins over capacity, most of them over and east of cell macro 8.
-  Its detailed route came down to 6 violations by round 32 and held them
-  to round 42 (route-17 kept 12 or 13), all M6 wires at the M6 landing
-  pads of the via stacks that join that strap pair to the M8 straps. It was still running when this was
-  written. What would clear the pads, room for the M6 routes over the last
-  macro or no strap pair beside its edge, is a floorplan change and has
-  not been tried.
+- Setup on the routed layout of `8669154` (`runs/route-19.rst`): -102.8
+  ps at SS on 93 endpoints after the ECO's 220 threshold swaps (-115.4 ps
+  on 227 before). The worst paths start at `ingress_entries.load_hdr` and
+  `release_walker.pick_hdr`, run through chains of five to seven synthesis
+  buffers with ten loads each, and launch 50 to 75 ps after their capture
+  clock. Global route read -31.6 ps on the same layout: its estimate, on
+  the kit's layer values, is short of the extraction (extracted wire
+  capacitance 1.145 times the global-route estimate over 17,628 sampled
+  nets), so its repair stopped early.
+- The gate-level bench fails on the final netlist of route-19 in one run:
+  `model_cases` from the third random start, where two offers that lapsed
+  in consecutive cycles were made again 7 and 9 cycles later instead of 6.
+  The same start passes on the synthesized netlist, and equivalence of the
+  two netlists is proved with `scan_en` at 0, so the difference lies in
+  the initial state of registers that reset does not clear. The cause is
+  not yet traced.
+- The release-record array keeps the router's last violations: route-19
+  ended with one M3 spacing there between a scan connection and a grid
+  stack, which the route-fix stage removed.
 - Weaknesses found while repairing the RTL, not mended:
   - The read-wait rule of the queues still counts an entry as non-posted
     after its read has been accepted, so younger TLPs can pass a waiting
@@ -216,68 +224,41 @@ estimates of the routed result.
   extraction rules have one RC corner.
 - The twelve bench runs take 67 s against the tool's aim of 40 s, which
   slows the gate-level bench and the mutants.
-- Sign-off: the whole run on the record-gate copies (`runs/signoff-5.rst`)
-  ended with SIGNOFF FAIL in 4 h 34 min: the pending row for the record
-  check stood for the earlier run and covered nothing, and is removed.
-  Routing, LVS, slack, clocks and electrical are open. Its timing group audits the constraints of each mode in one
-  thread for one to two hours (about 4,500 ports), and sign-off starts a
+- Sign-off: no whole run has been made of route-19. Its checks were run
+  in three partial runs on the same layout, and the clocks, ir and
+  constraint-audit checks had not ended when this README was written (the
+  audit takes one to two hours a mode in one thread). Sign-off starts a
   tool run on the layout only while its memory estimate, 60 bytes for
   itself and 22 for each run per byte of the database, fits 80 % of the
-  machine. The 415 MB database of the earlier run allowed one run at a
-  time and seven hours; at 364 MB two run side by side. That run was not
-  `make signoff` from a clean checkout: the layout is the record-gate
-  copies' (built by `make` from an empty folder with the flow of
-  `9b66cf8`), its finishing stage and stream were run again with the
-  committed finishing script, and the own checks were run by hand with the
-  commands of `make signoff`, because the committed flow would rebuild the
-  layout from the tree stage, about three and a half hours more. The
-  committed flow has not been taken to GDS.
-- Setup on the routed layout: -107.1 ps at SS on 64 endpoints, through
-  chains of synthesis BUFx2 with ten loads each (`runs/route-12.rst`). The
-  ECO stage swaps thresholds only, because an ECO that adds or resizes
-  cells needs the whole detailed route again at this size
-  (`runs/eco-2.rst`). Global route now sizes those buffers by load and
-  repairs slew, setup and hold on the global routes (`runs/grt-1.rst`);
-  whether that holds after extraction is not known yet. At global route
-  the worst `core_clk` paths run from the `xbar_in*_beat` ports to the
-  crossbar column's clock-gate enables, whose gates take the clock early.
-- Slew: 1,000 pins or more over the limit at SS on the record-gate copies,
-  worst 647.7 ps against 320, on the nets of those synthesis buffers. The
-  committed flow has no slew or capacitance miss on the global routes, not
-  yet routed. Removing the buffers before placement cost over 1 ns of
-  setup and was dropped.
-- Hold on the routed layout: -21.8 ps at FF on 82 endpoints in func, and
-  in shift -49.9 ps at FF on 831 between the `core_clk` and `link_clk`
-  trees, with removal misses of up to 22.8 ps on the reset
-  synchronizers from `cfg_rst_n` and `link_rst_n`. The tree stage repairs
-  shift-mode hold between registers (`runs/cts-10.rst`); on its layout
-  (`runs/route-13.rst`) sign-off's slack check reads -40.8 ps at FF on 778
-  endpoints, nearly all of them from the data inputs, whose shift budget
-  is 0 ps of minimum delay. A repair with both modes in one session
-  mended them on the estimate but doubled the functional TNS at global
-  route and was not adopted (`runs/cts-12.rst`). The shift-mode repair
-  leaves every port out, so the removal misses from the reset ports stay
-  too.
-- LVS: two shorts to the supplies, which are the detailed route's M3
-  shorts beside the grid's via stacks (`runs/signoff-5.rst`). The router
-  had stopped after 10 rounds; it now runs up to 64, and on the repaired
-  RTL the M3 shorts beside the via stacks were gone by round 41
-  (`runs/route-17.rst`). A stage that let the router run on over the
-  routed database stopped with DRT-1231 (a pin without an access point)
-  in its first round.
-- Electrical: sign-off wanted a buffer on the `core_clk` and `link_clk`
-  ports. One now stands on each (`runs/cts-13.rst`), not yet seen at
-  sign-off.
+  machine, and the final database of route-19 is 392.7 MB, so its tool runs
+  go one at a time and a whole run would take longer than the 4 h 34 min of
+  `runs/signoff-5.rst` (SIGNOFF FAIL, RTL `6940e01`). The layout was built
+  by `make` in a build folder copied from route-18's up to global route,
+  not by `make signoff` from a clean checkout.
+- Slew: 18 pins over the limit at SS on route-19, worst 420.4 ps against
+  320 on inputs of the next-cell table's read multiplexers (record-gate
+  copies: 1,000 or more, worst 647.7 ps). Removing the synthesis buffers
+  before placement cost over 1 ns of setup and was dropped.
+- Hold on route-19: -4.2 ps at FF on 2 endpoints in func, in the
+  release-record array on `link_clk`, where the capture clock arrives 83 ps
+  after the launch clock and no threshold swap covers it; in shift -40.6
+  ps at SS on 61 endpoints (from `reg_port.core_answer_rdata` to the
+  `reg_rdata` registers) and -22.4 ps at FF on 177, the worst from the
+  `rx_data` inputs, whose shift budget is 0 ps of minimum delay. The
+  shift-mode repair of the tree stage leaves every port out.
+- Electrical: the port buffers on `core_clk` and `link_clk` stand
+  (`runs/cts-13.rst`), and sign-off's electrical check on route-19 fails
+  only on slew.
 - The grid (M7 straps, denser M8 mesh, four bump rows) meets the static
   drop bar at sign-off (VDD 1.40 %, VSS 1.17 %). It departs from the plan's
   grid (straps on M5 and M6 only) and takes about a tenth of the M7 tracks;
   the change has not been through a design review.
-- The clock targets fail on the routed tree of the record-gate copies:
-  `core_clk` 260.4 to 453.8 ps at SS against 280 to 350, skew 193.4 ps
-  against 80, the OCC 68.1 ps against 50, `link_clk` up to 457.4 ps with
-  199.1 ps of skew, macro leads up to 83.4 ps against 60
-  (`runs/route-12.rst`), and clock-pin slew at TT reaches 201.9 ps on the
-  registers of self-driving clock gates. The committed tree meets the slew
+- The clock targets fail on the routed tree of route-19 (`make
+  clock-report`): `core_clk` 302.0 to 422.8 ps at SS against 280 to 350,
+  skew 120.8 ps against 80, the OCC 63.5 ps against 50, `link_clk` up to
+  471.4 ps with 211.0 ps of skew, and `core_clk` macro leads from -46.6 to
+  72.7 ps against 40 to 60. On the record-gate copies clock-pin slew at TT
+  reached 201.9 ps on the registers of self-driving clock gates. The committed tree meets the slew
   and the OCC on the placement estimate, and still misses insertion
   (`core_clk` up to 380.3 ps) and skew (113.6 and 118.2 ps); the latest
   sinks are the `tlp_queues` gate trees and the `tx_ecc` and
