@@ -2361,6 +2361,10 @@ module delphos_vca_tb;
   // a preferred neighbour whose entry may go is offered before any other, also
   // in the cycle after its own offer and right after a lapse
   task automatic case_preferred_offers();
+    // every offer here must find its credits, whatever the earlier cases left
+    generous_partner();
+    link.fc_restart(10);
+    cycles(60);
     program_preference(14'h001, 14'h001);
     swap_tables(-1);
     for (int round = 0; round < 2; round++) begin
