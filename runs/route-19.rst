@@ -152,17 +152,13 @@ layout, beside the layout run::
                        cycles 17654 and 17655 were made again in 17661 and
                        17664, not 6 cycles later"
 
-The same run passes on the synthesized netlist from the same start and on
-the final netlist from the other two random starts and from all ones. The
-two netlists are proved equal with ``scan_en`` at 0, so the difference is
-in the initial values of registers that reset does not clear; the cause
-was not traced when this was recorded.
+The same run passed on the synthesized netlist from the same start and on
+the final netlist from the other two random starts and from all ones; the
+cause lay in the bench (below).
 
 The clocks and ir checks were still waiting behind the constraint audit
 of the first mode (one thread, one to two hours a mode) when this was
-recorded. Function checks (design, bench, coverage, mutants) were not
-run again: no RTL, bench or design.json file has changed since they
-passed at ``0a44578``.
+recorded.
 
 Clock report
 ------------
@@ -200,3 +196,26 @@ Not done
 - ``make views`` and the SDC views of the routed layout were not run.
 - The own checks of ``make signoff`` on the final netlist (OCC, scan
   shift, reset, SLVT share) were not run on this layout.
+
+Gate-level bench failure and its repair
+---------------------------------------
+
+The failing run was traced on the RTL bench (built by
+``scripts/bench_entries.sh`` in a scratch folder). ``+verilator+seed``
+seeds the bench's own stimulus as well as the initial values, and the RTL
+bench fails ``model_cases`` from stimulus seeds 2 and 10 of 1 to 12 with
+the same message, from random, all-zero and all-one initial values alike;
+the final netlist fails seed 3 from all three. Resetting every register of
+the egress logic that has no reset, in a scratch copy, changed nothing.
+The cause is the bench: ``case_entry_ro`` leaves the link partner at 20
+posted data credits, ``case_ordering_ro`` (which restores them) is skipped
+at ``PENDING_ENTRIES`` = 2, and with some write lengths the reservations of
+``case_preferred_offers`` leave 11 credits, under the 12 that an offer
+after another of the same pool must keep to spare (*Delphos-VCA
+interface*, section Request, offer and transfer). The younger lapsed entry
+then waits for credit, and its offer comes later than the case expects.
+
+``edbbdf7`` starts ``case_preferred_offers`` from the generous partner
+credits. The RTL bench then passes ``model_cases`` from seeds 1 to 12, and
+sign-off's gatesim check passes every run on both netlists of route-19
+(``--only lock,design,bench,coverage,mutants,gatesim``).

@@ -719,3 +719,13 @@ and DRC need routing.
      - 1 after 64 rounds (M3 against a grid stack), 0 after the route-fix stage; sign-off's routing and DRC checks pass, LVS clean
      - 145,392 synthesized
      - *Detailed route without the grid stacks beside the macro edges*
+   * - trial: global-route layer values x 1.15 on every corner (branch ``grt-rc``, not merged)
+     - ``8669154``
+     - global route
+     - -167.5 global route, scaled estimate (route-19's layout on the same estimate: -97.1)
+     - -10,256
+     - FF +10.0, after 1,318 hold buffers
+     - 3 after the repair
+     - not routed
+     - 145,392 synthesized
+     - *Global route on scaled layer values*

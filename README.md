@@ -31,8 +31,9 @@ stage removed, and sign-off's routing, DRC, LVS, grid, placement and macro
 checks pass on the layout. Sign-off's timing, power and logic checks were
 run on it as partial runs: setup misses by 102.8 ps at SS on 93 endpoints
 in func and capture, hold by 4.2 ps at FF on 2 endpoints in func and by up
-to 40.6 ps in shift, 18 pins are over the slew limit at SS, and the
-gate-level bench fails one of its 24 runs on the final netlist. The clock,
+to 40.6 ps in shift, and 18 pins are over the slew limit at SS. The
+function and logic checks pass, the gate-level bench after a repair of
+the bench. The clock,
 drop and constraint-audit checks had not ended when this README was
 written, and no whole sign-off run has been made of this layout. The last
 whole run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of the RTL of
@@ -144,7 +145,7 @@ estimates of the routed result.
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
 | Bench, coverage, mutants | pass | pass: 12 runs (67 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants` at `0a44578` |
-| Gate-level bench | pass | fails 1 of 24 runs on the final netlist of route-19: `model_cases` from the third random start (two offers that lapsed were made again 7 and 9 cycles later, not 6); the same start passes on the synthesized netlist, as do the other 23 runs; record-gate copies passed | sign-off's gatesim check, `runs/route-19.rst` |
+| Gate-level bench | pass | pass on the synthesized and final netlists of route-19, every run from three random starts and from all ones, with the bench of `edbbdf7`; before it, `model_cases` failed from one start on the final netlist (and from 2 of 12 stimulus seeds on the RTL), because the case before the preferred-offer check left the link partner 20 posted data credits, so a lapsed entry could wait for credits | sign-off's gatesim check, `runs/route-19.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of route-19 (equiv with `scan_en` at 0) | `runs/route-19.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of route-19 (two tables listed as other, not verified) | `runs/route-19.rst` |
 | Instances | about 48,000 planned | 145,392 at `PENDING_ENTRIES` = 2 (135,771 logic cells, size check 144,000) | synthesis of `8669154`; choice in `runs/synth-size.rst` |
@@ -160,13 +161,6 @@ estimates of the routed result.
   the kit's layer values, is short of the extraction (extracted wire
   capacitance 1.145 times the global-route estimate over 17,628 sampled
   nets), so its repair stopped early.
-- The gate-level bench fails on the final netlist of route-19 in one run:
-  `model_cases` from the third random start, where two offers that lapsed
-  in consecutive cycles were made again 7 and 9 cycles later instead of 6.
-  The same start passes on the synthesized netlist, and equivalence of the
-  two netlists is proved with `scan_en` at 0, so the difference lies in
-  the initial state of registers that reset does not clear. The cause is
-  not yet traced.
 - The release-record array keeps the router's last violations: route-19
   ended with one M3 spacing there between a scan connection and a grid
   stack, which the route-fix stage removed.
