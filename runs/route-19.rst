@@ -219,3 +219,19 @@ then waits for credit, and its offer comes later than the case expects.
 credits. The RTL bench then passes ``model_cases`` from seeds 1 to 12, and
 sign-off's gatesim check passes every run on both netlists of route-19
 (``--only lock,design,bench,coverage,mutants,gatesim``).
+
+With that bench, the same run read bench 12 runs in 68 s, lines 98.8 %,
+branches 98.0 %, mutants 26 of 30 and 19 of 20 (the survivors as before).
+
+Own checks on the final netlist
+-------------------------------
+
+``make check-own`` with the final netlist (the commands of ``make
+signoff``), beside the sign-off runs::
+
+    PASS occ     exactly 2 pulses in each of 4,705 captures, OCC cone of 109 cells
+    FAIL scan    simulation timed out (Icarus, 900 s limit; 35,045 scan flops
+                 in 16 chains, on a machine running global route and sign-off)
+    PASS reset   29 control outputs known from cycle 0 after release
+    PASS slvt    SLVT share 17.3 % (29,901 of 173,060 instances)
+    check_floorplan: pass, utilization 62.0 %, 16 chains hold 35,045 scan flops

@@ -144,7 +144,7 @@ estimates of the routed result.
 | OCC: two pulses per capture, none at scan_en edges | pass | pass on the synthesized netlist of `79a690b`: 4,705 captures with both `scan_en` edges swept over a period in 1 ps steps and either branch 25 or 300 ps late (OCC cone of 53 cells); the final netlist of `6940e01` passed the earlier check without the sweep | `make check-occ`; `runs/signoff-5.rst` |
 | Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
 | Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
-| Bench, coverage, mutants | pass | pass: 12 runs (67 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants` at `0a44578` |
+| Bench, coverage, mutants | pass | pass: 12 runs (68 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants,gatesim` at `edbbdf7`, `runs/route-19.rst` |
 | Gate-level bench | pass | pass on the synthesized and final netlists of route-19, every run from three random starts and from all ones, with the bench of `edbbdf7`; before it, `model_cases` failed from one start on the final netlist (and from 2 of 12 stimulus seeds on the RTL), because the case before the preferred-offer check left the link partner 20 posted data credits, so a lapsed entry could wait for credits | sign-off's gatesim check, `runs/route-19.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of route-19 (equiv with `scan_en` at 0) | `runs/route-19.rst` |
 | Clock-domain crossings and port structure | pass | pass on the final netlist of route-19 (two tables listed as other, not verified) | `runs/route-19.rst` |
