@@ -1,12 +1,15 @@
 Global route on scaled layer values
 ===================================
 
-A trial of the global-route stage with the kit's per-layer resistance and
-capacitance of M2 to M7 scaled by 1.15, the fit of extracted to
+Two trials of the global-route stage with the kit's per-layer resistance
+and capacitance of M2 to M7 scaled by 1.15, the fit of extracted to
 global-route wire capacitance on route-19 (*Detailed route without the
-grid stacks beside the macro edges*). Flow of ``a9feb5f`` on the branch
-``grt-rc``, not merged; the tree-stage database of route-19 (its build
-folder copied up to the tree stage), twelve threads, beside sign-off runs.
+grid stacks beside the macro edges*): first on every corner, then on the
+slow corner alone (``set_layer_rc -corner SS``). The BUFx2 slew target of
+the stage dropped its own division by the earlier fit in both. The flow
+changes were made on a branch (``grt-rc``) and are not merged. Both ran on
+the tree-stage database of route-19 (its build folder copied up to the
+tree stage), twelve threads, beside sign-off runs.
 
 Calibration on route-19
 -----------------------
@@ -32,7 +35,7 @@ The trial
 
    * - 
      - route-18 and route-19 (kit values)
-     - trial (R and C x 1.15)
+     - trial 1 (R and C x 1.15, every corner)
    * - first route, core_clk
      - -90.4 ps on 108
      - -306.6 ps on 792
@@ -61,21 +64,32 @@ The trial
 On the same estimate the trial ends 70 ps worse than the layout that it
 was meant to improve, and it is not adopted.
 
+Trial 2, with the scale on the slow corner alone::
+
+    hold misses before the repair   635 (kit values 628)
+    setup repair                    -168.4 to -70.0 ps on its own figure,
+                                    367 buffers, 1,631 cells resized
+    hold buffers                    1,114
+    after the repair, core_clk      wns -149.4 ps  tns -12538.4 ps  failing 475
+                      link_clk      wns   -5.1 ps  tns     -9.9 ps  failing 2
+    hold at SS, TT, FF              met, FF +10.0 ps
+
+It too ends worse than route-19 on the same estimate (-97.1 ps on 426,
+-7.57 ns), and is not adopted either.
+
 Diagnosis
 ---------
 
-The kit has one set of extraction rules, so the scaled values served the
-fast corner too. The trial found 776 hold misses before its repair against
-628 on the kit's values, and the hold repair put 1,318 buffers (486
-before) on paths whose setup the setup repair had just brought to -70 ps
-on its own estimate. On route-19's finished cells the scaled estimate
-shows no hold miss at FF, nor does the kit's, while the extraction shows 4
-(-5.4 ps) before the ECO; so the extra hold work comes from the tree-stage
-layout under the scaled values (the clock routes scale too), and was not
-traced further.
+In both trials the setup repair brought the resizer's own figure to -70 ps,
+which it reads with the changed nets on the placement estimate, and the
+stage ended 80 to 100 ps worse once those nets were routed and the whole
+layout estimated from the routes. The hold repair then placed 1,114 and
+1,318 buffers, against 486 on the kit's values, although the misses it
+started from were about as many as before (635 against 628 with the slow
+corner alone). Where those buffers went and what they cost in setup was
+not traced.
 
-The same scale on the slow corner alone (``set_layer_rc -corner SS``),
-tried in memory on route-19's layout, reads setup at SS as before (-97.1
-ps on 426 endpoints) and leaves hold at TT and FF on the kit's values, so
-that hold repair runs as in route-18 while setup repair sees the scaled
-estimate. That is the next trial (``eb8e738``, same branch).
+The calibration shows what the routed layout needs (a global-route
+estimate about 65 ps more pessimistic than the kit's at the worst path);
+repairing against it at this stage, as the stage stands, loses more than
+it gains. Route-19's flow stays as it is.

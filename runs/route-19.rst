@@ -194,8 +194,10 @@ Not done
 - No whole sign-off run; the clocks, ir, sdc, constrained and exceptions
   checks of this layout were not read.
 - ``make views`` and the SDC views of the routed layout were not run.
-- The own checks of ``make signoff`` on the final netlist (OCC, scan
-  shift, reset, SLVT share) were not run on this layout.
+- The scan shift check did not finish within its limit, twice. It shifts
+  as many cycles as there are scan flops (one chain may hold them all), and
+  the final netlist of route-19 has 35,045 of them, against 33,576 when it
+  last passed (``runs/signoff-5.rst``).
 
 Gate-level bench failure and its repair
 ---------------------------------------
@@ -231,7 +233,8 @@ signoff``), beside the sign-off runs::
 
     PASS occ     exactly 2 pulses in each of 4,705 captures, OCC cone of 109 cells
     FAIL scan    simulation timed out (Icarus, 900 s limit; 35,045 scan flops
-                 in 16 chains, on a machine running global route and sign-off)
+                 in 16 chains); run again with less load beside it, it timed
+                 out again
     PASS reset   29 control outputs known from cycle 0 after release
     PASS slvt    SLVT share 17.3 % (29,901 of 173,060 instances)
     check_floorplan: pass, utilization 62.0 %, 16 chains hold 35,045 scan flops

@@ -729,3 +729,13 @@ and DRC need routing.
      - not routed
      - 145,392 synthesized
      - *Global route on scaled layer values*
+   * - trial: the same scale on the slow corner alone (branch ``grt-rc``, not merged)
+     - ``8669154``
+     - global route
+     - -149.4 global route, scaled estimate
+     - -12,538
+     - FF +10.0, after 1,114 hold buffers
+     - 2 after the repair
+     - not routed
+     - 145,392 synthesized
+     - *Global route on scaled layer values*

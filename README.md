@@ -136,14 +136,14 @@ estimates of the routed result.
 | OCC share of insertion | 50 ps | route-19 at SS: core_clk 63.5 ps, link_clk 65.7 ps | same |
 | Clock-pin slew at TT | 60 ps | route-19 not yet read (sign-off's clocks check had not ended); routed record-gate copies: 201.9 ps, 6,375 of 33,598 pins over; committed tree on the placement estimate 38.7 ps, none over | `runs/signoff-5.rst`; `runs/cts-11.rst` |
 | SRAM clock pins ahead of their flops | 40 to 60 ps | route-19 at SS: core_clk -46.6 to 72.7 ps, link_clk 44.0 to 67.3 ps | same |
-| SLVT share | at most 35 % | 16.9 % of 156,325 instances in the final netlist | `make check-slvt` in `make signoff`, `runs/signoff-5.rst` |
+| SLVT share | at most 35 % | 17.3 % of 173,060 instances in the final netlist of route-19 | `make check-slvt`, `runs/route-19.rst` |
 | Static IR drop per rail | 3 % | route-19 not yet read (sign-off's ir check had not ended); record-gate copies: VDD 1.40 % (9.8 mV), VSS 1.17 % (8.2 mV) on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-5.rst` |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `79a690b` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9402, on 512-byte writes sent in order within the receive credits (0.9168 on the RTL before the refill repair) | bench `workload`, `79a690b` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.9991 | bench `workload`, `79a690b` |
-| OCC: two pulses per capture, none at scan_en edges | pass | pass on the synthesized netlist of `79a690b`: 4,705 captures with both `scan_en` edges swept over a period in 1 ps steps and either branch 25 or 300 ps late (OCC cone of 53 cells); the final netlist of `6940e01` passed the earlier check without the sweep | `make check-occ`; `runs/signoff-5.rst` |
-| Scan shift through all 16 chains | pass | pass on the final netlist: 33,576 scan flops, chains of 131 to 2,357 | same |
-| Four-state reset: no control output unknown | pass | pass on the final netlist: 29 outputs known from cycle 0 | same |
+| OCC: two pulses per capture, none at scan_en edges | pass | pass on the final netlist of route-19: 4,705 captures with both `scan_en` edges swept over a period in 1 ps steps and either branch 25 or 300 ps late (OCC cone of 109 cells) | `make check-occ`; `runs/route-19.rst` |
+| Scan shift through all 16 chains | pass | route-19: not judged, the check's simulation timed out twice at its 900 s limit (35,045 scan flops, 173,060 instances); the final netlist of `6940e01` passed (33,576 flops, chains of 131 to 2,357) | `make check-scan`; `runs/route-19.rst`; `runs/signoff-5.rst` |
+| Four-state reset: no control output unknown | pass | pass on the final netlist of route-19: 29 outputs known from cycle 0 | `make check-reset`; `runs/route-19.rst` |
 | Bench, coverage, mutants | pass | pass: 12 runs (68 s); lines 98.8 %, branches 98.0 %; mutants 26 of 30 and 19 of 20 (survivors below) | `signoff --only lock,design,bench,coverage,mutants,gatesim` at `edbbdf7`, `runs/route-19.rst` |
 | Gate-level bench | pass | pass on the synthesized and final netlists of route-19, every run from three random starts and from all ones, with the bench of `edbbdf7`; before it, `model_cases` failed from one start on the final netlist (and from 2 of 12 stimulus seeds on the RTL), because the case before the preferred-offer check left the link partner 20 posted data credits, so a lapsed entry could wait for credits | sign-off's gatesim check, `runs/route-19.rst` |
 | Netlist against RTL (`rtl`), against synthesis (`equiv`) | pass | both pass on the final netlist of route-19 (equiv with `scan_en` at 0) | `runs/route-19.rst` |
@@ -161,6 +161,15 @@ estimates of the routed result.
   the kit's layer values, is short of the extraction (extracted wire
   capacitance 1.145 times the global-route estimate over 17,628 sampled
   nets), so its repair stopped early.
+- The scan shift check timed out on route-19's final netlist: it shifts
+  as many cycles as there are scan flops, 35,045 now, and its Icarus run
+  does not end within 900 s. Chain integrity of this layout is therefore
+  not shown.
+- Repair at global route against a global-route estimate scaled to the
+  extraction was tried twice and ended worse on that estimate than the
+  committed flow (`runs/grt-2.rst`): the repair's own figure reached
+  -70 ps, the routed estimate of the changed nets took it to -150 to
+  -168 ps, and the hold repair put in more than twice the buffers.
 - The release-record array keeps the router's last violations: route-19
   ended with one M3 spacing there between a scan connection and a grid
   stack, which the route-fix stage removed.
