@@ -228,7 +228,7 @@ estimates of the routed result.
 - The twelve bench runs take 67 s against the tool's aim of 40 s, which
   slows the gate-level bench and the mutants.
 - Sign-off: no whole run has been made of route-19. Its checks were run
-  in three partial runs on the same layout, and the clocks, ir and
+  in four partial runs on the same layout, and the clocks, ir and
   constraint-audit checks had not ended when this README was written (the
   audit takes one to two hours a mode in one thread). Sign-off starts a
   tool run on the layout only while its memory estimate, 60 bytes for
