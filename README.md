@@ -33,9 +33,10 @@ run on it as partial runs: setup misses by 102.8 ps at SS on 93 endpoints
 in func and capture, hold by 4.2 ps at FF on 2 endpoints in func and by up
 to 40.6 ps in shift, and 18 pins are over the slew limit at SS. The
 function and logic checks pass, the gate-level bench after a repair of
-the bench. The clock,
-drop and constraint-audit checks had not ended when this README was
-written, and no whole sign-off run has been made of this layout. The last
+the bench. The clock, drop and constraint-audit checks had not ended when
+this README was written, and no whole sign-off run has been made of this
+layout, so the drop with the grid stacks that route-19 removed is not yet
+known. The last
 whole run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of the RTL of
 `6940e01`. Routed-layout figures in the tables below come from route-19
 unless they name another run.
