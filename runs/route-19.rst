@@ -156,9 +156,17 @@ The same run passed on the synthesized netlist from the same start and on
 the final netlist from the other two random starts and from all ones; the
 cause lay in the bench (below).
 
-The clocks and ir checks were still waiting behind the constraint audit
-of the first mode (one thread, one to two hours a mode) when this was
-recorded.
+The clocks check was still waiting behind the constraint audits (one
+thread, one to two hours a mode; func took about 1 h 40 min) when this was
+recorded. The ir check, run on its own (``--only ir -j 2``), passes::
+
+    PASS  ir   drop/VDD 1.4867 % (at most 3), 10.4 mV at clkload672 (5.4, 121.77)
+               drop/VSS 1.2066 % (at most 3), 8.45 mV at
+               ingress_buffer.bank0_cell8.macro_rclk_tap (298.188, 120.42)
+
+against 1.40 % and 1.17 % on the record-gate copies, with the 52 stack
+shapes beside cell macros 7 and 8 and the one stack of the route-fix
+stage removed.
 
 Clock report
 ------------
@@ -191,7 +199,7 @@ wires exceed, so it stopped at -31.6 ps where the layout needed more.
 Not done
 --------
 
-- No whole sign-off run; the clocks, ir, sdc, constrained and exceptions
+- No whole sign-off run; the clocks, sdc, constrained and exceptions
   checks of this layout were not read.
 - ``make views`` and the SDC views of the routed layout were not run.
 - The scan shift check did not finish within its limit, twice. It shifts

@@ -33,10 +33,10 @@ run on it as partial runs: setup misses by 102.8 ps at SS on 93 endpoints
 in func and capture, hold by 4.2 ps at FF on 2 endpoints in func and by up
 to 40.6 ps in shift, and 18 pins are over the slew limit at SS. The
 function and logic checks pass, the gate-level bench after a repair of
-the bench. The clock, drop and constraint-audit checks had not ended when
+the bench. The clock and constraint-audit checks had not ended when
 this README was written, and no whole sign-off run has been made of this
-layout, so the drop with the grid stacks that route-19 removed is not yet
-known. The last
+layout. The drop passes with the grid stacks that route-19 removed (VDD
+1.49 %, VSS 1.21 %). The last
 whole run (`runs/signoff-5.rst`, SIGNOFF FAIL) was of the RTL of
 `6940e01`. Routed-layout figures in the tables below come from route-19
 unless they name another run.
@@ -138,7 +138,7 @@ estimates of the routed result.
 | Clock-pin slew at TT | 60 ps | route-19 not yet read (sign-off's clocks check had not ended); routed record-gate copies: 201.9 ps, 6,375 of 33,598 pins over; committed tree on the placement estimate 38.7 ps, none over | `runs/signoff-5.rst`; `runs/cts-11.rst` |
 | SRAM clock pins ahead of their flops | 40 to 60 ps | route-19 at SS: core_clk -46.6 to 72.7 ps, link_clk 44.0 to 67.3 ps | same |
 | SLVT share | at most 35 % | 17.3 % of 173,060 instances in the final netlist of route-19 | `make check-slvt`, `runs/route-19.rst` |
-| Static IR drop per rail | 3 % | route-19 not yet read (sign-off's ir check had not ended); record-gate copies: VDD 1.40 % (9.8 mV), VSS 1.17 % (8.2 mV) on the workload at TT (macro power from Liberty and the locked figures, so an estimate) | `runs/signoff-5.rst` |
+| Static IR drop per rail | 3 % | sign-off's ir check on route-19: VDD 1.49 % (10.4 mV), VSS 1.21 % (8.45 mV, at the clock tap of cell macro 8 in bank 0); record-gate copies 1.40 % and 1.17 % | `runs/route-19.rst`; `runs/signoff-5.rst` |
 | Grant to first egress beat | at most 8 cycles | 6 | bench `workload`, `79a690b` |
 | Receive throughput | at least 0.93 beats per core cycle | 0.9402, on 512-byte writes sent in order within the receive credits (0.9168 on the RTL before the refill repair) | bench `workload`, `79a690b` |
 | Transmit throughput | at least 0.93 beats per core cycle | 0.9991 | bench `workload`, `79a690b` |
