@@ -254,7 +254,7 @@ estimates of the routed result.
   (`runs/cts-13.rst`), and sign-off's electrical check on route-19 fails
   only on slew.
 - The grid (M7 straps, denser M8 mesh, four bump rows) meets the static
-  drop bar at sign-off (VDD 1.40 %, VSS 1.17 %). It departs from the plan's
+  drop bar at sign-off (route-19: VDD 1.49 %, VSS 1.21 %). It departs from the plan's
   grid (straps on M5 and M6 only) and takes about a tenth of the M7 tracks;
   the change has not been through a design review.
 - The clock targets fail on the routed tree of route-19 (`make
