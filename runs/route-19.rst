@@ -205,7 +205,10 @@ Not done
 - The scan shift check did not finish within its limit, twice. It shifts
   as many cycles as there are scan flops (one chain may hold them all), and
   the final netlist of route-19 has 35,045 of them, against 33,576 when it
-  last passed (``runs/signoff-5.rst``).
+  last passed (``runs/signoff-5.rst``). The same compiled simulation run
+  by hand with a limit of about two hours had printed nothing after 100
+  minutes; whether a chain stays unknown (the run then shifts all 35,145
+  cycles) or the simulation is only slow is not known.
 
 Gate-level bench failure and its repair
 ---------------------------------------

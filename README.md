@@ -164,8 +164,8 @@ estimates of the routed result.
   nets), so its repair stopped early.
 - The scan shift check timed out on route-19's final netlist: it shifts
   as many cycles as there are scan flops, 35,045 now, and its Icarus run
-  does not end within 900 s. Chain integrity of this layout is therefore
-  not shown.
+  does not end within 900 s, nor had it ended after 100 minutes without
+  the limit. Chain integrity of this layout is therefore not shown.
 - Repair at global route against a global-route estimate scaled to the
   extraction was tried twice and ended worse on that estimate than the
   committed flow (`runs/grt-2.rst`): the repair's own figure reached
